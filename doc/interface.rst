@@ -123,7 +123,7 @@ payload (``P`` = LENGTH bytes), ``ceil((H+P)/32)`` beats, with
 beat are zero. The egress sends packets in descriptor order, one beat a
 cycle, and has no idle cycle between packets while descriptors and payload
 are waiting, ``outN_ready`` is 1 and the session table can serve the
-lookups (see `Session table`_).
+lookups (see `Where requests meet`_).
 
 A packet whose session entry is not valid is dropped: its payload is taken
 from the packet input and thrown away, nothing goes out, and the slice's
@@ -210,19 +210,19 @@ Fields written by the engine
 
 With ``C = 4*LENGTH`` of the chain and ``H = T + C``:
 
-=====================  =========  ===========================================
-Field                  Bytes      Value
-=====================  =========  ===========================================
-IPv4 total length      ``B+2``    ``40 + C + P``
-IPv4 header checksum   ``B+10``   ``~(S4 + total length)``
-IPv6 payload length    ``B+4``    ``20 + C + P``
-UDP length             ``U+4``    ``20 + C + P``
-UDP checksum           ``U+6``    IPv4: 0. IPv6: ``~(S6 + ...)``, see below
-G-PDU length           ``G+2``    ``4 + C + P``
-TEID                   ``G+4``    the session's TEID
-next extension type    ``G+11``   the chain's FIRST
-QFI/RQI octet          ``T+4*CONTAINER+2``  ``RQI<<6 | QFI``, when PRESENT
-=====================  =========  ===========================================
+====================  ==============================  ====================================
+Field                 Bytes                           Value
+====================  ==============================  ====================================
+IPv4 total length     ``B+2``                         ``40 + C + P``
+IPv4 header checksum  ``B+10``                        ``~(S4 + total length)``
+IPv6 payload length   ``B+4``                         ``20 + C + P``
+UDP length            ``U+4``                         ``20 + C + P``
+UDP checksum          ``U+6``                         IPv4: 0. IPv6: see below
+G-PDU length          ``G+2``                         ``4 + C + P``
+TEID                  ``G+4``                         the session's TEID
+next extension type   ``G+11``                        the chain's FIRST
+QFI/RQI octet         ``T+4*CONTAINER+2``             ``RQI<<6 | QFI``, when PRESENT
+====================  ==============================  ====================================
 
 Multi-byte fields are big-endian. ``+`` is the ones'-complement sum and
 ``~`` the bitwise complement, on 16 bits. ``S4`` and ``S6`` are the
@@ -255,29 +255,29 @@ Registers are 32 bits wide and take whole-word accesses. A write whose
 writes. Every register lives in the ``clk`` domain, so every access crosses
 to ``clk`` and back and takes a few ``pclk`` cycles.
 
-==============================  ========  ======  ===================================================
-Address                         Name      Access  Fields
-==============================  ========  ======  ===================================================
-0x000                           CTRL      RW      [0] ENABLE: the ingress takes descriptors and beats
-0x004                           STATUS    RO      [0] READY: the session table sweep is done
-0x008                           ERROR     RW1C    [3:0] descriptor framing error, one bit a slice
-0x00C                           SNAPSHOT  WO      any write copies every counter to its snapshot
-0x010                           TBL_INDEX RW      [12:0] session index
-0x014                           TBL_TEID  RW      [31:0] TEID
-0x018                           TBL_ENTRY RW      [5:0] TEMPLATE, [8] VALID
-0x01C                           TBL_CMD   WO      [0] write the entry, [1] read the entry
-0x100 + 0x80*N + 4*w, w < 16    STAGE     RW      slice N, staging word w
-0x140 + 0x80*N                  MEM_CMD   RW      slice N: [0] write, [1] read, [2] chain (1) or
-                                                  template (0), [15:8] index
-0x144 + 0x80*N                  DRAIN     RW      slice N: a write starts a drain; [0] reads 1 once
-                                                  it has ended
-0x300 + 0x20*N                  PKTS_LO   RO      packets sent, bits 31:0 (snapshot)
-0x304 + 0x20*N                  PKTS_HI   RO      packets sent, bits 47:32 in [15:0] (snapshot)
-0x308 + 0x20*N                  BYTES_LO  RO      bytes sent, bits 31:0 (snapshot)
-0x30C + 0x20*N                  BYTES_HI  RO      bytes sent, bits 63:32 (snapshot)
-0x310 + 0x20*N                  DROPS     RO      packets dropped (snapshot)
-0x314 + 0x20*N                  LENERR    RO      packets with a length error (snapshot)
-==============================  ========  ======  ===================================================
+==============================  ==========  ======  ===================================================
+Address                         Name        Access  Fields
+==============================  ==========  ======  ===================================================
+0x000                           CTRL        RW      [0] ENABLE: the ingress takes descriptors and beats
+0x004                           STATUS      RO      [0] READY: the session table sweep is done
+0x008                           ERROR       RW1C    [3:0] descriptor framing error, one bit a slice
+0x00C                           SNAPSHOT    WO      any write copies every counter to its snapshot
+0x010                           TBL_INDEX   RW      [12:0] session index
+0x014                           TBL_TEID    RW      [31:0] TEID
+0x018                           TBL_ENTRY   RW      [5:0] TEMPLATE, [8] VALID
+0x01C                           TBL_CMD     WO      [0] write the entry, [1] read the entry
+0x100 + 0x80*N + 4*w, w < 16    STAGE       RW      slice N, staging word w
+0x140 + 0x80*N                  MEM_CMD     RW      slice N: [0] write, [1] read, [2] chain (1) or
+                                                    template (0), [15:8] index
+0x144 + 0x80*N                  DRAIN       RW      slice N: a write starts a drain; [0] reads 1 once
+                                                    it has ended
+0x300 + 0x20*N                  PKTS_LO     RO      packets sent, bits 31:0 (snapshot)
+0x304 + 0x20*N                  PKTS_HI     RO      packets sent, bits 47:32 in [15:0] (snapshot)
+0x308 + 0x20*N                  BYTES_LO    RO      bytes sent, bits 31:0 (snapshot)
+0x30C + 0x20*N                  BYTES_HI    RO      bytes sent, bits 63:32 (snapshot)
+0x310 + 0x20*N                  DROPS       RO      packets dropped (snapshot)
+0x314 + 0x20*N                  LENERR      RO      packets with a length error (snapshot)
+==============================  ==========  ======  ===================================================
 
 CTRL.ENABLE resets to 0. Both ingress ``ready`` outputs of every slice stay
 low while ENABLE is 0 or the sweep runs. Clearing ENABLE stops the ingress at

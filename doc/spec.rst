@@ -1,0 +1,231 @@
+GTP-U encapsulation engine: specification
+=========================================
+
+The engine sits between the packet buffer and four 200G egress MACs of the
+user-plane gateway. For each downlink packet it prepends an outer IPv4 or
+IPv6 header, a UDP header to port 2152 and a G-PDU header with its chain of
+extension headers, as 3GPP TS 29.281 describes. It has four identical slices,
+one for each egress port, and a top level that holds the session table, the
+APB registers and the counters. Everything runs on ``clk`` at 1.125 GHz
+except the APB slave, which runs on ``pclk`` at 100 MHz.
+
+The ports, formats and registers are given in the interface page, and the
+slice partition's own ports in the slice ports page. This page explains how
+the engine is built and derives its main sizes and margins.
+
+Levels and names
+----------------
+
+==============  ==================================================  =================
+Level           Contents                                            Planned cells
+==============  ==================================================  =================
+``gtpu_encap``  L-shaped top: lookup, APB, registers,               about 16,000 own
+                counters, reset and four slice instances
+``gtpu_slice``  one slice partition, hardened once and              about 26,000
+                placed four times (``u_slice0`` to ``u_slice3``)
+==============  ==================================================  =================
+
+=========  ==================================================================
+Item       Value
+=========  ==================================================================
+Clocks     ``clk`` 888.8 ps, ``pclk`` 10 ns, asynchronous to each other
+Modes      ``func``; ``shift`` (scan shift, both clocks at 10 ns, ``scan_en`` at 1)
+Resets     ``rst_n`` for ``clk``, ``presetn`` for ``pclk``, active low,
+           asynchronous at the pins, synchronized inside
+Corners    SS (0.63 V, 100 C) for setup, FF for hold, TT for power and IR drop;
+           5% OCV; uncertainty 27 ps for setup and 8 ps for hold
+=========  ==================================================================
+
+How a packet goes through a slice
+---------------------------------
+
+Data flows from east to west. A descriptor arrives first, or at the latest
+with the first beat of its packet, and the slice does the following:
+
+#. ``u_intake`` checks the descriptor's framing and puts it in an 8-entry
+   queue. It sends the session index to the top as a lookup request, in
+   order and under credits, and keeps the descriptor until its context
+   comes back. Lookups run up to eight packets ahead of the egress.
+#. The context (TEID, template index, valid) arrives six cycles after the
+   request when the banks are free. The slice then reads both template
+   halves (``u_tmpl_lo`` and ``u_tmpl_hi``, the same address) and the chain
+   word (``u_chain``) in one cycle.
+#. ``u_fixup`` spends two cycles on the lengths and checksums. The IPv6 UDP
+   checksum is a carry-save tree of the ten terms of the interface page, with
+   room for one more row.
+#. ``u_ext`` writes QFI and RQI into the PDU Session Container of the chain.
+   The chain is kept in two segments around the container's next-type octet.
+#. ``u_xbar`` builds the header beats, one a cycle. Each output byte lane
+   takes the template byte of its own lane or one of 32 source bytes (chain
+   bytes, TEID, lengths, checksums, container octets, next type). The
+   selects for a beat are decoded one cycle ahead into registered one-hot
+   vectors, replicated for each group of eight lanes.
+#. ``u_align`` holds the payload in a 64-beat FIFO (``u_fifo0`` to
+   ``u_fifo3``, 64 bits each) and rotates it by ``H mod 32`` behind the last
+   header byte. The last header beat is merged with the first payload bytes.
+
+Header length is ``H = T + C`` and a packet takes ``ceil((H+P)/32)`` beats.
+Because ``T`` may be odd and ``C`` is any multiple of 4, the datapath never
+assumes any alignment of a field.
+
+Timing loops
+~~~~~~~~~~~~
+
+The byte offset of the payload is a loop from the empty count through the
+select decode to every crossbar select, so it must be kept out of the cycle.
+The rotate amount is fixed for the whole packet and known at least two
+cycles before the first payload beat, so it is decoded into registered
+one-hot selects. The empty count of the last input beat only feeds a
+comparison with the descriptor's length: a short packet is padded with zeros
+and a long one is cut, and both count a length error.
+
+Throughput
+~~~~~~~~~~
+
+A slice sends 32 bytes a cycle, 288 Gb/s at 1.125 GHz, for a 200G port. The
+shortest packets (``H = 44``, ``P = 20``) take two beats, so the lookup
+path must deliver one context every two cycles. With a latency of six cycles
+that needs three lookups in flight, and the slice allows eight.
+
+A bank serves one entry a cycle. Lookups of one entry from several slices
+are merged into one read, so only distinct sessions that share a bank slow
+the slices down. In the worst case, four slices sending two-beat packets to
+four distinct sessions of one bank, each slice gets a context every four
+cycles. That is 281 Mpps a slice, still above the 245 Mpps of 64-byte IP
+packets on a 200G Ethernet line (102 bytes a packet on the wire).
+
+Top level
+---------
+
+=================  ==========================================================
+Unit               Job
+=================  ==========================================================
+``u_lookup``       per-slice request pipeline and a four-entry queue at the
+                   banks, one round-robin arbiter per bank, four banks of
+                   2048x39 (bank = session bits 1:0), response pipeline,
+                   credit return, the sweep after reset
+``u_apb``          APB4 slave on ``pclk``, crossing to ``clk`` by a
+                   four-phase handshake with held data
+``u_regs``         every register on ``clk``
+``u_counters``     packet, byte, drop and length-error counters per slice,
+                   with snapshots
+``u_reset``        synchronizers for both resets, and the ``clk`` reset
+                   pipelined to each slice
+=================  ==========================================================
+
+Lookup latency
+~~~~~~~~~~~~~~
+
+Without contention a lookup takes six cycles from the request at the slice's
+port to the context at its port, against the limit of ten:
+
+====  ===================================================================
+Edge  Register
+====  ===================================================================
+1     request register at the inner corner of the L
+2     queue register at the banks
+3     arbitration and bank address (the bank's input register)
+4     response register after the bank data
+5     response register at the inner corner
+6     context at the slice's port (its input register takes it at edge 7)
+====  ===================================================================
+
+The slice's own request register comes before edge 1. Each slice's requests
+are granted in order, so responses return in order and carry no tag. A
+bank's arbiter takes the four slices and the APB table port in round-robin
+order, and grants every other slice whose oldest request is for the winner's
+entry in the same cycle.
+
+Clock-domain crossing
+~~~~~~~~~~~~~~~~~~~~~
+
+Every register is on ``clk``, so each APB access crosses. The ``pclk`` side
+holds the address, data and direction steady and raises a request, which
+the ``clk`` side takes through a two-flop synchronizer. The ``clk`` side
+does the access, holds the read data and the error bit, and raises an
+acknowledge, which returns through another synchronizer. Each side waits for
+the other's signal to fall before a new access, so a reset of either side
+alone ends the access whole or not at all. The held read data and its error
+bit have no reset, so a ``rst_n`` during a read can't turn it into a read of
+zero.
+
+Floorplan
+---------
+
+The die is an L inside a box of ``W x H``. The packet buffer's queue manager
+fills the north-east notch of ``W/2 x H/2``. The four slices stand in a
+column along the west edge, slice 0 at the north, each with its egress on
+its west edge and all other pins on its east edge. A spine about 20 um wide
+runs along the slices' east edges, and the top's foot fills the south-east
+quadrant.
+
+==========================================  =======================================
+Item                                        Figure
+==========================================  =======================================
+slice macros                                5,452 um2 (2 x 1,556, 1,404, 4 x 234)
+slice cells (first estimate)                about 3,800 um2
+slice core at 46% (cells and macros)        about 20,100 um2, 194 x 103.68 um (384 rows)
+channels between slices                     6 um planned, 12 um at most
+box ``W x H``                               about 440 x 434 um
+``W/2``                                     5 (output buffer column) + 195 (slice) + 20 (spine)
+top banks                                   4 x 3,387 um2 = 13,548 um2
+==========================================  =======================================
+
+Slices 0 and 1 face the notch's west edge across the spine. The ingress of
+slices 2 and 3 enters on the west end of the notch's south edge and runs
+down the spine. The banks stand in the foot near the inner corner, pins
+facing the arbiter logic, so the corner is at most about 185 um from any
+slice's lookup pins (75 um for slices 1 and 2). APB, clocks and scan pins
+are on the south edge below the spine and foot. A column of about 5 um along
+the west edge holds the top's output buffers and carries its own supply
+strap pair.
+
+Inside a slice, the macros sit flush with the north and south edges with
+their pins facing the logic: the FIFO register files beside the packet
+input, the chain and template macros beside the header path, and the
+crossbar, rotator and output register as a byte-lane array in front of the
+egress pins, in pin order. Each macro has a halo wide enough for five hold
+buffers on each input. The crossbar region is placed at a lower density
+than the rest, because it is wire-bound on M2 to M6. Slices are placed R0
+or MX, never turned.
+
+Clocks, power and scan
+----------------------
+
+``clk`` enters on the south edge below the spine, runs up to the inner
+corner and branches there to the four slices' clock pins (middle of the
+east edge) and to the foot, so slices 1 and 2, and slices 0 and 3, are at
+equal distances. Each slice builds its own tree, and the top balances its
+registers and the banks to the slices' insertion delay. ``pclk`` only
+reaches the APB slave near the south edge.
+
+The slice's grid has M1 and M2 rails with M5 and M6 straps, and its supply
+pins are its M6 straps. The top adds M7 straps over everything, joined to
+the slices' M6 and to its own M5 and M6. Slices route to M6 and the top to
+M7. The static IR-drop limit of 3% per rail is shared as 2.0% in the slice
+and 1.0% at the top, because the drops of the two levels add. Each 2048x39
+bank counts 2 mW and every other macro 1 mW.
+
+Every flop has a synchronous reset or none, so each becomes an SDFH scan
+flop without a mux. ASAP7's SDFH has only QN, so the chains invert. Clock
+gates are ICG cells behind a wrapper whose test enable is ``scan_en``, and
+the wrapper ORs the reset into the enable so that a gated flop still sees
+its reset. Each slice has four chains on ``clk`` (``scan_in[4N+3:4N]`` to
+``scan_out[4N+3:4N]``); the top has three on ``clk`` (16 to 18) and one on
+``pclk`` (19). No chain ends on a synchronizer's first stage, and
+``scan_en`` has a buffer tree.
+
+Cells are LVT and RVT, and SLVT is allowed on at most 25% of the cells.
+
+ECO provisions
+--------------
+
+Both late changes are planned into the base, because each may add at most
+150 cells and move at most 1,000. Synthesis would remove storage that the
+base never reads, and putting it back would cost about 100 cells. The
+descriptor's PPP and PPI are therefore carried in the descriptor queue and
+down the pipeline to ``u_ext``, ``u_fixup`` and ``u_xbar``, and the
+template's spare flag to ``u_fixup``, with keep attributes in the RTL and
+don't-touch in the flow. Spare cells are spread through ``u_ext``,
+``u_xbar`` and ``u_fixup``. Each change is kept as an RTL patch in
+``eco/`` with a script that applies it to the routed database.

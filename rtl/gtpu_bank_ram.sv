@@ -1,0 +1,20 @@
+// One bank of the session table, 2048 entries of 39 bits
+module gtpu_bank_ram (
+    input  logic        clk,
+    input  logic        enable,
+    input  logic        write,
+    input  logic [10:0] address,
+    input  logic [38:0] write_data,
+    output logic [38:0] read_data
+);
+
+    fakeram7_2048x39 u_ram (
+        .clk     (clk),
+        .ce_in   (enable),
+        .we_in   (write),
+        .addr_in (address),
+        .wd_in   (write_data),
+        .rd_out  (read_data)
+    );
+
+endmodule

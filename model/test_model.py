@@ -13,7 +13,7 @@ from gtpu_model import (
     ChainError, Descriptor, Session, TemplateError, build_chain, build_template, byte_sum, check_template,
     complement, container_header, egress_chain, encapsulate, get16, long_pdcp_number_header, ones_sum,
     pdcp_number_header, put16, service_class_header, udp_checksum_terms, udp_port_header, verify_packet,
-    FLAG_E, FLAG_PT, FLAG_VERSION_1,
+    Chain, FLAG_PT, FLAG_VERSION_1,
 )
 
 R1_CHAIN = [container_header()]
@@ -145,6 +145,17 @@ class Chains(unittest.TestCase):
             build_chain([(0x40, b"\x00")])
 
 
+class Words(unittest.TestCase):
+
+    def test_descriptor_fields(self):
+        descriptor = Descriptor(0x1ABC, 0xA5, 0x2A, 1, 0x1234, 0xBEEF, 1, 5)
+        self.assertEqual(descriptor.word, 0xBEEF1234_BD54BABC)
+
+    def test_session_entry(self):
+        self.assertEqual(Session(0xDEADBEEF, 63).word, 0x7F_DEADBEEF)
+        self.assertEqual(Session(0xDEADBEEF, 1, False).word, 0x01_DEADBEEF)
+
+
 class Encapsulation(unittest.TestCase):
 
     def test_minimum_packet_lengths(self):
@@ -272,7 +283,8 @@ class ReceiverCheck(unittest.TestCase):
                 template = build_template(f"2001:db8::{rng.randrange(1, 65535):x}", "2001:db8:1::1",
                                           source_port=rng.randrange(65536), traffic_class=rng.randrange(256))
             else:
-                template = build_template(f"10.{rng.randrange(256)}.0.1", "10.0.0.2", prefix=rng.randbytes(rng.randrange(21)),
+                template = build_template(f"10.{rng.randrange(256)}.0.1", "10.0.0.2",
+                                          prefix=rng.randbytes(rng.randrange(21)),
                                           identification=rng.randrange(65536), udp_checksum=rng.random() < 0.5)
             chain = build_chain(rng.choice(chains))
             session = Session(rng.randrange(1 << 32), 0)
@@ -346,7 +358,6 @@ class RegisterReplay:
                 raise AssertionError(f"unexpected setup address {address:#x}")
 
     def chain(self, slice_index, index):
-        from gtpu_model import Chain
         word = self.chains[slice_index][index]
         length = word >> 104 & 3
         chain = Chain(word.to_bytes(16, "little")[:4 * length], word >> 96 & 0xFF, word >> 106 & 3,

@@ -1,0 +1,19 @@
+# How the flow calls the installed tools. Versions in use:
+#   gatesyn 0.19.0 (synthesis), laypnr 0.25.0 (place and route),
+#   poppy 2026-12-14 (simulation), eqcheck 0.14.0 (equivalence)
+
+THREADS ?= 6
+
+# Synthesis: TOP, file list, SDC, output folder, macro Liberty
+SYNTHESIZE = gatesyn tools/synth.tcl
+
+# Place and route: an OpenROAD Tcl script, run to its end
+PLACE_AND_ROUTE = laypnr -exit
+
+# Pictures, from a DEF, since laypnr draws none
+DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -gui
+
+SIMULATE = poppy sim
+CHECK_EQUIVALENCE = eqcheck --config
+
+TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version

@@ -1,0 +1,38 @@
+include = "signoff/gtpu_encap.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/gtpu_encap/1_synth.v"
+def = "build/gtpu_encap/6_final.def"
+gds = "build/gtpu_encap/6_final.gds"
+
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "gtpu_slice"
+lef = "build/gtpu_slice/views/gtpu_slice.lef"
+gds = "build/gtpu_slice/6_final.gds"
+lib = { slow = "build/gtpu_slice/views/gtpu_slice_ss.lib", typical = "build/gtpu_slice/views/gtpu_slice_tt.lib", fast = "build/gtpu_slice/views/gtpu_slice_ff.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gtpu_encap.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gtpu_encap.shift.sdc"]

@@ -1,12 +1,13 @@
 // Payload FIFO, payload reader, byte rotator and egress register.
 //
 // Packet beats enter the 64-beat FIFO with the unused bytes of an end beat
-// cleared, and each entry keeps its end flag and empty count beside the
-// memory. The reader takes one descriptor length at a time and hands exactly
-// ceil(P/32) beats to a two-beat prefetch queue: zeros once the packet has
-// ended, and beats past the length are read and thrown away. The length check
-// uses only the stored empty count. The egress rotates the queue head and the
-// previous payload beat by H mod 32 and merges them with the header lanes.
+// cleared. Each entry keeps its end flag beside the memory, and a small queue
+// keeps the empty count of each end beat. The reader takes one descriptor
+// length at a time and hands exactly ceil(P/32) beats to a two-beat prefetch
+// queue: zeros once the packet has ended, while beats past the length are read
+// and thrown away. The empty count is only compared with the descriptor. The
+// egress rotates the queue head and the previous payload beat by H mod 32 and
+// merges them with the header lanes from the crossbar.
 module gtpu_align (
     input  logic         clk,
     input  logic         rst,
@@ -31,15 +32,16 @@ module gtpu_align (
     input  logic [15:0]  pop_length,
     output logic         reader_space,
 
-    input  logic         e2_valid,
-    input  logic         e2_start,
-    input  logic         e2_end,
-    input  logic [4:0]   e2_empty,
-    input  logic [255:0] e2_header,
-    input  logic [31:0]  e2_hdr_mask,
-    input  logic [31:0]  e2_pay_mask,
-    input  logic [127:0] e2_rotate,
-    input  logic         e2_pop,
+    input  logic         beat_valid,
+    input  logic         beat_start,
+    input  logic         beat_end,
+    input  logic [4:0]   beat_empty,
+    input  logic [255:0] beat_header,
+    input  logic [31:0]  beat_hdr_mask,
+    input  logic [31:0]  beat_pay_mask,
+    input  logic [15:0]  beat_coarse,
+    input  logic [31:0]  beat_fine,
+    input  logic         beat_pop,
     output logic         adv,
 
     output logic         fifo_read,
@@ -68,7 +70,10 @@ module gtpu_align (
     logic [6:0]   used;
     logic [6:0]   used_next;
     logic         side_end [64];
-    logic [4:0]   side_empty [64];
+    logic [4:0]   end_empty [16];
+    logic [4:0]   ends_wr;
+    logic [4:0]   ends_rd;
+    logic [4:0]   ends_next;
 
     // Reader
     logic         length_drop [4];
@@ -108,6 +113,7 @@ module gtpu_align (
 
     // Egress
     logic [511:0] window;
+    logic [511:0] coarse;
     logic [255:0] rotated;
     logic [255:0] beat;
     logic         produce;
@@ -120,7 +126,7 @@ module gtpu_align (
     logic [11:0]  out_beats;
 
     // Input register; beats are dropped after reset until one with start.
-    assign in_pkt_ready = in_ready_q & enable & ~rst;
+    assign in_pkt_ready = in_ready_q;
     assign accept = in_pkt_valid & in_pkt_ready;
 
     always_ff @(posedge clk) begin
@@ -158,14 +164,29 @@ module gtpu_align (
             in_ready_q <= 1'b0;
         end else begin
             write_ptr <= write_ptr + {6'd0, in_valid};
-            in_ready_q <= used_next + {6'd0, accept} < 7'd63;
+            in_ready_q <= enable && used_next + {6'd0, accept} < 7'd63 && ends_next + {4'd0, accept} < 5'd15;
+        end
+    end
+
+    // End flag of every entry, and the empty count of each end beat
+    assign ends_next = ends_wr + {4'd0, in_valid & in_end} - ends_rd - {4'd0, read_beat & read_end};
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            ends_wr <= '0;
+            ends_rd <= '0;
+        end else begin
+            ends_wr <= ends_wr + {4'd0, in_valid & in_end};
+            ends_rd <= ends_rd + {4'd0, read_beat & read_end};
         end
     end
 
     always_ff @(posedge clk) begin
         if (in_valid) begin
             side_end[write_ptr[5:0]] <= in_end;
-            side_empty[write_ptr[5:0]] <= in_empty;
+        end
+        if (in_valid && in_end) begin
+            end_empty[ends_wr[3:0]] <= in_empty;
         end
     end
 
@@ -195,7 +216,7 @@ module gtpu_align (
     assign ended_next = ended | (read_beat & read_end);
     assign pushed_next = pushed + {11'd0, (read_beat & need_push) | push_zero};
     assign in_beats_next = in_beats + {11'd0, read_beat};
-    assign length_ok_next = (read_beat & read_end) ? (in_beats_next == head_beats && side_empty[read_ptr[5:0]] == head_empty) : length_ok;
+    assign length_ok_next = (read_beat & read_end) ? (in_beats_next == head_beats && end_empty[ends_rd[3:0]] == head_empty) : length_ok;
     assign done = head_valid & ended_next & (head_drop | pushed_next == head_beats);
 
     assign fifo_read = read_beat;
@@ -236,7 +257,7 @@ module gtpu_align (
 
     // Prefetch queue, head in a fixed register
     assign landing_data = landing_zero ? '0 : fifo_read_data;
-    assign take_payload = adv & e2_valid & e2_pop;
+    assign take_payload = adv & beat_valid & beat_pop;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -261,21 +282,30 @@ module gtpu_align (
     end
 
     // Egress advances unless the skid register is full or a payload beat is missing.
-    assign adv = ~skid_valid & ~(e2_valid & e2_pop & queue_count == 2'd0);
-    assign produce = adv & e2_valid;
+    assign adv = ~skid_valid & ~(beat_valid & beat_pop & queue_count == 2'd0);
+    assign produce = adv & beat_valid;
 
-    // Rotator: lane j takes byte j + 32 - R of previous and head
+    // Rotator: lane j takes byte j + 32 - R of previous and head, shifted
+    // first by eights and then by ones
     assign window = {queue_head, previous};
 
     always_comb begin
-        for (int j = 0; j < 32; j++) begin
-            rotated[8*j +: 8] = '0;
-            for (int r = 0; r < 32; r++) begin
-                if (e2_rotate[32*(j/8) + r]) begin
-                    rotated[8*j +: 8] = rotated[8*j +: 8] | window[8*(j + 32 - r) +: 8];
+        coarse = '0;
+        for (int m = 25; m < 64; m++) begin
+            for (int c = 0; c < 4; c++) begin
+                if (beat_coarse[4*(((m - 24) / 8) % 4) + c]) begin
+                    coarse[8*m +: 8] = coarse[8*m +: 8] | window[8*(m - 8*c) +: 8];
                 end
             end
-            beat[8*j +: 8] = (e2_hdr_mask[j] ? e2_header[8*j +: 8] : 8'd0) | (e2_pay_mask[j] ? rotated[8*j +: 8] : 8'd0);
+        end
+        for (int j = 0; j < 32; j++) begin
+            rotated[8*j +: 8] = '0;
+            for (int f = 0; f < 8; f++) begin
+                if (beat_fine[8*(j/8) + f]) begin
+                    rotated[8*j +: 8] = rotated[8*j +: 8] | coarse[8*(j + 32 - f) +: 8];
+                end
+            end
+            beat[8*j +: 8] = (beat_hdr_mask[j] ? beat_header[8*j +: 8] : 8'd0) | (beat_pay_mask[j] ? rotated[8*j +: 8] : 8'd0);
         end
     end
 
@@ -312,15 +342,15 @@ module gtpu_align (
             end
         end else if (produce && (!out_valid || out_ready)) begin
             out_data <= beat;
-            out_start <= e2_start;
-            out_end <= e2_end;
-            out_empty <= e2_empty;
+            out_start <= beat_start;
+            out_end <= beat_end;
+            out_empty <= beat_empty;
         end
         if (!skid_valid && produce) begin
             skid_data <= beat;
-            skid_start <= e2_start;
-            skid_end <= e2_end;
-            skid_empty <= e2_empty;
+            skid_start <= beat_start;
+            skid_end <= beat_end;
+            skid_empty <= beat_empty;
         end
     end
 

@@ -64,7 +64,7 @@ module gtpu_intake (
     logic [3:0]  count_next;
 
     // Descriptor port
-    assign in_desc_ready = ready_q & enable & ~rst;
+    assign in_desc_ready = ready_q;
     assign accept = in_desc_valid & in_desc_ready;
     assign count_next = write_ptr + {3'd0, accept} - pop_ptr - {3'd0, pop};
 
@@ -74,7 +74,7 @@ module gtpu_intake (
             write_ptr <= '0;
             stat_desc_err <= 1'b0;
         end else begin
-            ready_q <= count_next != 4'd8;
+            ready_q <= enable && count_next != 4'd8;
             write_ptr <= write_ptr + {3'd0, accept};
             stat_desc_err <= accept & ~(in_desc_start & in_desc_end & (in_desc_empty == 5'd0));
         end

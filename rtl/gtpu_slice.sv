@@ -117,15 +117,16 @@ module gtpu_slice #(
 
     // Crossbar to aligner
     logic         adv;
-    logic         e2_valid;
-    logic         e2_start;
-    logic         e2_end;
-    logic [4:0]   e2_empty;
-    logic [255:0] e2_header;
-    logic [31:0]  e2_hdr_mask;
-    logic [31:0]  e2_pay_mask;
-    logic [127:0] e2_rotate;
-    logic         e2_pop;
+    logic         beat_valid;
+    logic         beat_start;
+    logic         beat_end;
+    logic [4:0]   beat_empty;
+    logic [255:0] beat_header;
+    logic [31:0]  beat_hdr_mask;
+    logic [31:0]  beat_pay_mask;
+    logic [15:0]  beat_coarse;
+    logic [31:0]  beat_fine;
+    logic         beat_pop;
 
     // Scan chains are stitched after synthesis.
     assign scan_out = 4'd0;
@@ -279,40 +280,41 @@ module gtpu_slice #(
     gtpu_xbar #(
         .CHAIN_BYTES (CHAIN_BYTES)
     ) u_xbar (
-        .clk          (clk),
-        .rst          (rst),
-        .scan_en      (scan_en),
-        .alloc        (pop_read),
-        .slot_free    (slot_free),
-        .tmpl_rdata   (tmpl_rdata),
-        .x3_valid     (x3_valid),
-        .x3_t         (x3_t),
-        .x3_ipv6      (x3_ipv6),
-        .x3_clen      (x3_clen),
-        .x3_h         (x3_h),
-        .x3_beats     (x3_beats),
-        .x3_pay_beats (x3_pay_beats),
-        .x3_tail      (x3_tail),
-        .x3_ip4_len   (x3_ip4_len),
-        .x3_ip4_csum  (x3_ip4_csum),
-        .x3_udp_len   (x3_udp_len),
-        .x3_udp_csum  (x3_udp_csum),
-        .x3_gpdu_len  (x3_gpdu_len),
-        .x3_teid      (x3_teid),
-        .x3_first     (x3_first),
-        .x3_ppp       (x3_ppp),
-        .x3_ppi       (x3_ppi),
-        .x3_chain     (x3_chain),
-        .adv          (adv),
-        .e2_valid     (e2_valid),
-        .e2_start     (e2_start),
-        .e2_end       (e2_end),
-        .e2_empty     (e2_empty),
-        .e2_header    (e2_header),
-        .e2_hdr_mask  (e2_hdr_mask),
-        .e2_pay_mask  (e2_pay_mask),
-        .e2_rotate    (e2_rotate),
-        .e2_pop       (e2_pop)
+        .clk           (clk),
+        .rst           (rst),
+        .scan_en       (scan_en),
+        .alloc         (pop_read),
+        .slot_free     (slot_free),
+        .tmpl_rdata    (tmpl_rdata),
+        .x3_valid      (x3_valid),
+        .x3_t          (x3_t),
+        .x3_ipv6       (x3_ipv6),
+        .x3_clen       (x3_clen),
+        .x3_h          (x3_h),
+        .x3_beats      (x3_beats),
+        .x3_pay_beats  (x3_pay_beats),
+        .x3_tail       (x3_tail),
+        .x3_ip4_len    (x3_ip4_len),
+        .x3_ip4_csum   (x3_ip4_csum),
+        .x3_udp_len    (x3_udp_len),
+        .x3_udp_csum   (x3_udp_csum),
+        .x3_gpdu_len   (x3_gpdu_len),
+        .x3_teid       (x3_teid),
+        .x3_first      (x3_first),
+        .x3_ppp        (x3_ppp),
+        .x3_ppi        (x3_ppi),
+        .x3_chain      (x3_chain),
+        .adv           (adv),
+        .beat_valid    (beat_valid),
+        .beat_start    (beat_start),
+        .beat_end      (beat_end),
+        .beat_empty    (beat_empty),
+        .beat_header   (beat_header),
+        .beat_hdr_mask (beat_hdr_mask),
+        .beat_pay_mask (beat_pay_mask),
+        .beat_coarse   (beat_coarse),
+        .beat_fine     (beat_fine),
+        .beat_pop      (beat_pop)
     );
 
     gtpu_align u_align (
@@ -335,15 +337,16 @@ module gtpu_slice #(
         .pop_drop        (pop_drop),
         .pop_length      (pop_length),
         .reader_space    (reader_space),
-        .e2_valid        (e2_valid),
-        .e2_start        (e2_start),
-        .e2_end          (e2_end),
-        .e2_empty        (e2_empty),
-        .e2_header       (e2_header),
-        .e2_hdr_mask     (e2_hdr_mask),
-        .e2_pay_mask     (e2_pay_mask),
-        .e2_rotate       (e2_rotate),
-        .e2_pop          (e2_pop),
+        .beat_valid      (beat_valid),
+        .beat_start      (beat_start),
+        .beat_end        (beat_end),
+        .beat_empty      (beat_empty),
+        .beat_header     (beat_header),
+        .beat_hdr_mask   (beat_hdr_mask),
+        .beat_pay_mask   (beat_pay_mask),
+        .beat_coarse     (beat_coarse),
+        .beat_fine       (beat_fine),
+        .beat_pop        (beat_pop),
         .adv             (adv),
         .fifo_read       (fifo_read),
         .fifo_read_addr  (fifo_read_addr),

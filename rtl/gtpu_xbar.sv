@@ -40,15 +40,16 @@ module gtpu_xbar #(
     input  logic [8*EXT_BYTES-1:0] x3_chain,
 
     input  logic                   adv,
-    output logic                   e2_valid,
-    output logic                   e2_start,
-    output logic                   e2_end,
-    output logic [4:0]             e2_empty,
-    output logic [255:0]           e2_header,
-    output logic [31:0]            e2_hdr_mask,
-    output logic [31:0]            e2_pay_mask,
-    output logic [127:0]           e2_rotate,
-    output logic                   e2_pop
+    output logic                   beat_valid,
+    output logic                   beat_start,
+    output logic                   beat_end,
+    output logic [4:0]             beat_empty,
+    output logic [255:0]           beat_header,
+    output logic [31:0]            beat_hdr_mask,
+    output logic [31:0]            beat_pay_mask,
+    output logic [15:0]            beat_coarse,
+    output logic [31:0]            beat_fine,
+    output logic                   beat_pop
 );
 
     localparam int SLOTS = 3;
@@ -85,6 +86,7 @@ module gtpu_xbar #(
     // Sequencer state
     logic        e0_active;
     logic [1:0]  e0_slot;
+    logic [2:0]  e0_pick;
     logic [1:0]  e0_beat;
     logic [11:0] e0_left;
     logic [11:0] e0_pops;
@@ -92,6 +94,10 @@ module gtpu_xbar #(
     logic [4:0]  e0_rot;
     logic [1:0]  e0_hb;
     logic [4:0]  e0_tail;
+    logic [4:0]  e0_t;
+    logic [6:0]  e0_window;
+    logic        e0_ipv6;
+    logic [4:0]  e0_clen;
 
     logic        emit;
     logic        load;
@@ -104,32 +110,23 @@ module gtpu_xbar #(
     logic [31:0]  hdr_mask;
     logic [31:0]  tail_mask;
     logic [31:0]  pay_mask;
-    logic [31:0]  rot_onehot;
-    logic [31:0]  xrot_onehot;
     logic [127:0] pattern;
-    logic [7:0]   window;
+    logic [6:0]   window;
     logic [127:0] shifted;
+    logic [479:0] pick_tmpl;
     logic [255:0] src;
     logic [255:0] tmpl_half;
 
     // Crossbar stage
     logic         e1_valid;
-    logic         e1_start;
-    logic         e1_end;
-    logic [4:0]   e1_empty;
-    logic         e1_header;
-    logic [31:0]  e1_hdr_mask;
-    logic [31:0]  e1_pay_mask;
-    logic [127:0] e1_rotate;
-    logic         e1_pop;
     logic [255:0] e1_tmpl;
     logic [255:0] e1_src;
     logic [31:0]  e1_use_src;
-    logic [127:0] e1_xrot;
+    logic [15:0]  e1_xcoarse;
+    logic [31:0]  e1_xfine;
     logic         e1_clk;
-    logic         e2_clk;
+    logic [255:0] coarse;
     logic [255:0] xbar;
-    logic [255:0] header;
 
     function automatic logic [31:0] thermometer(input logic [4:0] count);
         logic [31:0] mask;
@@ -277,6 +274,7 @@ module gtpu_xbar #(
         if (rst) begin
             e0_active <= 1'b0;
             e0_slot <= '0;
+            e0_pick <= '0;
             e0_beat <= '0;
             e0_left <= '0;
             e0_pops <= '0;
@@ -287,6 +285,7 @@ module gtpu_xbar #(
         end else if (load) begin
             e0_active <= 1'b1;
             e0_slot <= load_ptr;
+            e0_pick <= 3'b001 << load_ptr;
             e0_beat <= '0;
             e0_left <= slot_beats[load_ptr] - 12'd1;
             e0_pops <= slot_pay_beats[load_ptr];
@@ -300,6 +299,17 @@ module gtpu_xbar #(
             e0_left <= e0_left - 12'd1;
             e0_pops <= e0_pops - {11'd0, e0_pops != 12'd0 && e0_beat >= e0_hb};
             e0_first <= 1'b0;
+        end
+    end
+
+    // Header geometry of the packet, copied at load to keep the slot selects
+    // off the decode paths
+    always_ff @(posedge clk) begin
+        if (load) begin
+            e0_t <= slot_t[load_ptr][4:0];
+            e0_window <= 7'd64 - {1'b0, slot_t[load_ptr]};
+            e0_ipv6 <= slot_ipv6[load_ptr];
+            e0_clen <= slot_clen[load_ptr];
         end
     end
 
@@ -317,16 +327,11 @@ module gtpu_xbar #(
         pay_mask = ~hdr_mask & (last ? tail_mask : '1);
     end
 
-    for (genvar r = 0; r < 32; r++) begin : g_onehot
-        assign rot_onehot[r] = e0_rot == r;
-        assign xrot_onehot[r] = slot_t[e0_slot][4:0] == r;
-    end
-
     // Lanes that take a field or chain byte: d = 32 * beat + lane - T, held
     // in the pattern at bit d + 64.
     always_comb begin
         pattern = '0;
-        if (slot_ipv6[e0_slot]) begin
+        if (e0_ipv6) begin
             pattern[9:8] = 2'b11;
         end else begin
             pattern[27:26] = 2'b11;
@@ -336,55 +341,71 @@ module gtpu_xbar #(
         pattern[59:54] = 6'h3F;
         pattern[63] = 1'b1;
         for (int c = 0; c < EXT_BYTES; c++) begin
-            pattern[64 + c] = c < slot_clen[e0_slot];
+            pattern[64 + c] = c < e0_clen;
         end
     end
 
-    assign window = {1'b0, e0_beat, 5'd0} + 8'd64 - {2'd0, slot_t[e0_slot]};
-    assign shifted = pattern >> window[6:0];
+    assign window = e0_window + {e0_beat, 5'd0};
+    assign shifted = pattern >> window;
+
+    // Slot data by a one-hot pick
+    always_comb begin
+        pick_tmpl = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+            if (e0_pick[s]) begin
+                pick_tmpl = pick_tmpl | slot_tmpl[s];
+            end
+        end
+    end
+
+    assign tmpl_half = (e0_beat == 2'd0) ? pick_tmpl[255:0] : {32'd0, pick_tmpl[479:256]};
 
     // Source bytes by residue d mod 32; the first beat carries the IP fields.
     always_comb begin
         src = '0;
-        for (int r = 0; r < EXT_BYTES; r++) begin
-            src[8*r +: 8] = slot_chain[e0_slot][8*r +: 8];
-        end
-        src[8*16 +: 16] = {slot_udp_len[e0_slot][7:0], slot_udp_len[e0_slot][15:8]};
-        src[8*18 +: 16] = {slot_udp_csum[e0_slot][7:0], slot_udp_csum[e0_slot][15:8]};
-        src[8*22 +: 16] = {slot_gpdu_len[e0_slot][7:0], slot_gpdu_len[e0_slot][15:8]};
-        src[8*24 +: 32] = {slot_teid[e0_slot][7:0], slot_teid[e0_slot][15:8], slot_teid[e0_slot][23:16], slot_teid[e0_slot][31:24]};
-        src[8*31 +: 8] = slot_first[e0_slot];
-        if (e0_beat == 2'd0) begin
-            src[8*2 +: 16] = {slot_ip4_csum[e0_slot][7:0], slot_ip4_csum[e0_slot][15:8]};
-            src[8*8 +: 16] = {slot_udp_len[e0_slot][7:0], slot_udp_len[e0_slot][15:8]};
-            src[8*26 +: 16] = {slot_ip4_len[e0_slot][7:0], slot_ip4_len[e0_slot][15:8]};
+        for (int s = 0; s < SLOTS; s++) begin
+            if (e0_pick[s]) begin
+                for (int r = 0; r < EXT_BYTES; r++) begin
+                    src[8*r +: 8] = src[8*r +: 8] | slot_chain[s][8*r +: 8];
+                end
+                src[8*16 +: 16] = src[8*16 +: 16] | {slot_udp_len[s][7:0], slot_udp_len[s][15:8]};
+                src[8*18 +: 16] = src[8*18 +: 16] | {slot_udp_csum[s][7:0], slot_udp_csum[s][15:8]};
+                src[8*22 +: 16] = src[8*22 +: 16] | {slot_gpdu_len[s][7:0], slot_gpdu_len[s][15:8]};
+                src[8*31 +: 8] = src[8*31 +: 8] | slot_first[s];
+                if (e0_beat == 2'd0) begin
+                    src[8*2 +: 16] = {slot_ip4_csum[s][7:0], slot_ip4_csum[s][15:8]};
+                    src[8*8 +: 16] = {slot_udp_len[s][7:0], slot_udp_len[s][15:8]};
+                    src[8*26 +: 16] = {slot_ip4_len[s][7:0], slot_ip4_len[s][15:8]};
+                end else begin
+                    src[8*24 +: 32] = src[8*24 +: 32] | {slot_teid[s][7:0], slot_teid[s][15:8], slot_teid[s][23:16], slot_teid[s][31:24]};
+                end
+            end
         end
     end
 
-    assign tmpl_half = (e0_beat == 2'd0) ? slot_tmpl[e0_slot][255:0] : {32'd0, slot_tmpl[e0_slot][479:256]};
-
-    // Decoded beat, one cycle ahead of the crossbar
+    // Decoded beat, registered one cycle ahead of the crossbar
     always_ff @(posedge clk) begin
         if (rst) begin
             e1_valid <= 1'b0;
-            e1_header <= 1'b0;
         end else if (adv) begin
             e1_valid <= emit;
-            e1_header <= emit & is_header;
         end
     end
 
     always_ff @(posedge clk) begin
         if (adv) begin
-            e1_start <= e0_first;
-            e1_end <= last;
-            e1_empty <= last ? 5'd0 - e0_tail : 5'd0;
-            e1_hdr_mask <= hdr_mask;
-            e1_pay_mask <= pay_mask;
-            e1_rotate <= {4{rot_onehot}};
-            e1_pop <= e0_pops != 12'd0 && e0_beat >= e0_hb;
+            beat_start <= e0_first;
+            beat_end <= last;
+            beat_empty <= last ? 5'd0 - e0_tail : 5'd0;
+            beat_hdr_mask <= hdr_mask;
+            beat_pay_mask <= pay_mask;
+            beat_coarse <= {4{4'b0001 << e0_rot[4:3]}};
+            beat_fine <= {4{8'b00000001 << e0_rot[2:0]}};
+            beat_pop <= e0_pops != 12'd0 && e0_beat >= e0_hb;
         end
     end
+
+    assign beat_valid = e1_valid;
 
     gtpu_clock_gate u_e1_gate (
         .clk       (clk),
@@ -398,53 +419,30 @@ module gtpu_xbar #(
         e1_tmpl <= tmpl_half;
         e1_src <= src;
         e1_use_src <= shifted[31:0];
-        e1_xrot <= {4{xrot_onehot}};
+        e1_xcoarse <= {4{4'b0001 << e0_t[4:3]}};
+        e1_xfine <= {4{8'b00000001 << e0_t[2:0]}};
     end
 
-    // Crossbar: lane j takes source residue (j - T) mod 32
+    // Crossbar: lane j takes source residue (j - T) mod 32, by eights and
+    // then by ones, each with one-hot selects kept for every group of eight lanes
     always_comb begin
         for (int j = 0; j < 32; j++) begin
-            xbar[8*j +: 8] = '0;
-            for (int t = 0; t < 32; t++) begin
-                if (e1_xrot[32*(j/8) + t]) begin
-                    xbar[8*j +: 8] = xbar[8*j +: 8] | e1_src[8*((j - t) & 31) +: 8];
+            coarse[8*j +: 8] = '0;
+            for (int c = 0; c < 4; c++) begin
+                if (e1_xcoarse[4*(j/8) + c]) begin
+                    coarse[8*j +: 8] = coarse[8*j +: 8] | e1_src[8*((j - 8*c) & 31) +: 8];
                 end
             end
-            header[8*j +: 8] = e1_use_src[j] ? xbar[8*j +: 8] : e1_tmpl[8*j +: 8];
         end
-    end
-
-    // Beat to the aligner
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            e2_valid <= 1'b0;
-        end else if (adv) begin
-            e2_valid <= e1_valid;
+        for (int j = 0; j < 32; j++) begin
+            xbar[8*j +: 8] = '0;
+            for (int f = 0; f < 8; f++) begin
+                if (e1_xfine[8*(j/8) + f]) begin
+                    xbar[8*j +: 8] = xbar[8*j +: 8] | coarse[8*((j - f) & 31) +: 8];
+                end
+            end
+            beat_header[8*j +: 8] = e1_use_src[j] ? xbar[8*j +: 8] : e1_tmpl[8*j +: 8];
         end
-    end
-
-    always_ff @(posedge clk) begin
-        if (adv) begin
-            e2_start <= e1_start;
-            e2_end <= e1_end;
-            e2_empty <= e1_empty;
-            e2_hdr_mask <= e1_hdr_mask;
-            e2_pay_mask <= e1_pay_mask;
-            e2_rotate <= e1_rotate;
-            e2_pop <= e1_pop;
-        end
-    end
-
-    gtpu_clock_gate u_e2_gate (
-        .clk       (clk),
-        .rst       (rst),
-        .enable    (adv & e1_header),
-        .scan_en   (scan_en),
-        .gated_clk (e2_clk)
-    );
-
-    always_ff @(posedge e2_clk) begin
-        e2_header <= header;
     end
 
 endmodule

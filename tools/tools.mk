@@ -11,7 +11,7 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 PLACE_AND_ROUTE = laypnr -exit
 
 # Pictures, from a DEF, since laypnr draws none
-DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -gui
+DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 SIMULATE = poppy sim
 CHECK_EQUIVALENCE = eqcheck --config

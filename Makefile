@@ -1,0 +1,88 @@
+# Implementation flow of the GTP-U encapsulation engine
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+.SECONDEXPANSION:
+
+export FLOW_HOME ?= /opt/orfs/flow
+export FLOW_DIR := $(CURDIR)/flow
+export THREADS
+
+KIT_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Slice partition
+SLICE := build/gtpu_slice
+SLICE_RTL := $(addprefix rtl/,gtpu_slice.sv gtpu_intake.sv gtpu_cfg.sv gtpu_ext.sv gtpu_fixup.sv \
+    gtpu_xbar.sv gtpu_align.sv gtpu_tmpl_ram.sv gtpu_chain_ram.sv gtpu_fifo_ram.sv \
+    gtpu_clock_gate.sv gtpu_sync.sv)
+SLICE_MACRO_LIBS := $(addprefix $(KIT_LIB)/,fakeram7_64x256.lib fakeram_256x128.lib fakeregfile_64x64.lib)
+SLICE_SDC := constraints/gtpu_slice.func.sdc
+FLOW_COMMON := flow/checks.tcl flow/libraries.tcl flow/lefs.tcl
+
+slice-env = DESIGN=gtpu_slice RESULTS=$(CURDIR)/$(SLICE) SDC=$(CURDIR)/$(SLICE_SDC)
+
+.PHONY: all synth floorplan scan pdn global stitch place picture flow-check versions clean-slice FORCE
+all: place
+
+synth: $(SLICE)/1_synth.v
+floorplan: $(SLICE)/2_floorplan.odb
+scan: $(SLICE)/2_scan.odb
+pdn: $(SLICE)/3_pdn.odb
+global: $(SLICE)/4_global.odb
+stitch: $(SLICE)/4_stitch.odb
+place: $(SLICE)/4_place.odb
+picture: $(SLICE)/place.png
+
+# The flow that every landing runs: through global placement, with its checks
+flow-check: $(SLICE)/4_stitch.odb
+
+# Stages rerun when the content of their inputs changes, not their dates.
+# Each stamp is rewritten only when the hashes of its inputs differ.
+$(SLICE)/hash/%.sha: FORCE
+	@mkdir -p $(@D) $(SLICE)/logs
+	@new=$$(mktemp $@.XXXXXX); sha256sum $(filter-out FORCE,$^) | sed 's|  $(CURDIR)/|  |' > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
+
+$(SLICE)/hash/synth.sha: tools/synth.tcl tools/tools.mk $(SLICE_RTL) $(SLICE_SDC) $(SLICE_MACRO_LIBS)
+$(SLICE)/hash/floorplan.sha: flow/floorplan.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE)/1_synth.v
+$(SLICE)/hash/scan.sha: flow/scan_swap.tcl $(FLOW_COMMON) $(SLICE)/2_floorplan.odb
+$(SLICE)/hash/pdn.sha: flow/pdn.tcl $(FLOW_COMMON) $(SLICE)/2_scan.odb
+$(SLICE)/hash/global.sha: flow/place_global.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE)/3_pdn.odb
+$(SLICE)/hash/stitch.sha: flow/scan_stitch.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE)/4_global.odb
+$(SLICE)/hash/place.sha: flow/place_detail.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE)/4_stitch.odb
+$(SLICE)/hash/picture.sha: flow/picture.tcl $(SLICE)/4_place.def
+
+$(SLICE)/1_synth.v: $(SLICE)/hash/synth.sha
+	printf '%s\n' $(SLICE_RTL) > $(SLICE)/synth_sources.txt
+	$(SYNTHESIZE) gtpu_slice $(SLICE)/synth_sources.txt $(SLICE_SDC) $(SLICE) $(THREADS) "$(SLICE_MACRO_LIBS)" \
+	    2>&1 | tee $(SLICE)/logs/1_synth.log
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/hash/floorplan.sha
+	$(slice-env) $(PLACE_AND_ROUTE) flow/floorplan.tcl 2>&1 | tee $(SLICE)/logs/2_floorplan.log
+
+$(SLICE)/2_scan.odb: $(SLICE)/hash/scan.sha
+	$(slice-env) $(PLACE_AND_ROUTE) flow/scan_swap.tcl 2>&1 | tee $(SLICE)/logs/2_scan.log
+
+$(SLICE)/3_pdn.odb: $(SLICE)/hash/pdn.sha
+	$(slice-env) $(PLACE_AND_ROUTE) flow/pdn.tcl 2>&1 | tee $(SLICE)/logs/3_pdn.log
+
+$(SLICE)/4_global.odb: $(SLICE)/hash/global.sha
+	$(slice-env) $(PLACE_AND_ROUTE) flow/place_global.tcl 2>&1 | tee $(SLICE)/logs/4_global.log
+
+$(SLICE)/4_stitch.odb: $(SLICE)/hash/stitch.sha
+	$(slice-env) $(PLACE_AND_ROUTE) flow/scan_stitch.tcl 2>&1 | tee $(SLICE)/logs/4_stitch.log
+
+$(SLICE)/4_place.odb $(SLICE)/4_place.def &: $(SLICE)/hash/place.sha
+	$(slice-env) $(PLACE_AND_ROUTE) flow/place_detail.tcl 2>&1 | tee $(SLICE)/logs/4_place.log
+
+$(SLICE)/place.png: $(SLICE)/hash/picture.sha
+	DEF=$(CURDIR)/$(SLICE)/4_place.def IMAGE=$(CURDIR)/$@ $(DRAW) flow/picture.tcl 2>&1 | tee $(SLICE)/logs/picture.log
+
+versions:
+	@$(TOOL_VERSIONS)
+
+clean-slice:
+	rm -rf $(SLICE)

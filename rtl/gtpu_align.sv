@@ -155,9 +155,11 @@ module gtpu_align (
     assign fifo_write = in_valid;
     assign fifo_write_addr = write_ptr[5:0];
     assign used = write_ptr - read_ptr;
-    assign used_next = write_ptr + {6'd0, in_valid} - read_ptr - {6'd0, read_beat};
+    assign used_next = write_ptr + {6'd0, in_valid} - read_ptr;
 
-    // Ready leaves room for the beat that may be in the input register.
+    // Ready leaves room for the beat that may be in the input register. It
+    // ignores the read in the same cycle, which keeps the reader's decision
+    // off this path at the cost of one entry.
     always_ff @(posedge clk) begin
         if (rst) begin
             write_ptr <= '0;
@@ -169,7 +171,7 @@ module gtpu_align (
     end
 
     // End flag of every entry, and the empty count of each end beat
-    assign ends_next = ends_wr + {4'd0, in_valid & in_end} - ends_rd - {4'd0, read_beat & read_end};
+    assign ends_next = ends_wr + {4'd0, in_valid & in_end} - ends_rd;
 
     always_ff @(posedge clk) begin
         if (rst) begin

@@ -139,6 +139,8 @@ set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 
 # Room for five hold buffers on each input at half density on the pin side
+# The halo is a soft blockage, so global placement keeps logic out of it and
+# the buffers of later repairs can still be legalized into it.
 set buffer_area [get_property [get_lib_cells */BUFx2_ASAP7_75t_R] area]
 set inputs 0
 foreach term [[$block findInst [lindex $banks 0]] getITerms] {
@@ -159,7 +161,7 @@ foreach name $banks orientation {MY R0 MY R0} {
     $inst setPlacementStatus FIRM
     set west [expr {$orientation eq "R0" ? $pin_halo : $back_halo}]
     set east [expr {$orientation eq "MY" ? $pin_halo : $back_halo}]
-    create_blockage -inst $name -region [list [expr {$x - $west}] [expr {$y - $back_halo}] \
+    create_blockage -soft -inst $name -region [list [expr {$x - $west}] [expr {$y - $back_halo}] \
         [expr {$x + $bank_width + $east}] [expr {$y + $bank_height + $back_halo}]]
     lappend bank_boxes [list $x $y]
     puts [format "%s at (%.3f, %.3f) %s" $name $x $y $orientation]

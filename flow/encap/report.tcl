@@ -124,7 +124,7 @@ proc pin_place {pin} {
     if {!$found} { lassign [[$db_inst getBBox] xCenter] x; set y [[$db_inst getBBox] yCenter] }
     list $x $y
 }
-set worst [open $report_dir/place_worst.txt w]
+set lines {}
 foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1] {
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]
@@ -132,8 +132,10 @@ foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_p
     lassign [pin_place [get_property [lindex $points 0] pin]] x0 y0
     lassign [pin_place [get_property [lindex $points end] pin]] x1 y1
     set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-    puts $worst [format "%8.1f ps %6.1f um %3d stages  %s -> %s" [get_property $path slack] $distance \
-        [expr {[llength $points] / 2}] $start $end]
+    lappend lines [list [get_property $path slack] [format "%8.1f ps %6.1f um %3d stages  %s -> %s" \
+        [get_property $path slack] $distance [expr {[llength $points] / 2}] $start $end]]
 }
+set worst [open $report_dir/place_worst.txt w]
+foreach line [lsort -real -index 0 $lines] { puts $worst [lindex $line 1] }
 close $worst
 close $summary

@@ -368,9 +368,11 @@ Hold each low for at least four cycles of its clock, and of ``clk`` for
   table access registers. Templates, chains and the held APB read data keep
   their contents.
 * An egress packet under way ends without its end beat: ``outN_valid`` falls
-  within three cycles of ``rst_n`` falling, whatever ``outN_ready`` does.
-* Both ingress ``ready`` outputs are 0 during the reset and until the sweep
-  has ended and software has set ENABLE.
+  within five cycles of ``clk`` after ``rst_n`` falls, whatever ``outN_ready``
+  does.
+* Both ingress ``ready`` outputs fall within five cycles of ``clk`` after
+  ``rst_n`` falls, in the same cycle as the logic behind them enters reset,
+  and stay 0 until the sweep has ended and software has set ENABLE.
 * After the reset the engine writes zero to every session entry, 2,048
   cycles on the four banks at once, then sets STATUS.READY. Until then every APB access ends with
   ``apb_pslverr``, and one that was waiting for ``clk`` when ``rst_n`` fell

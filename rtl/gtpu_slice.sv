@@ -131,10 +131,22 @@ module gtpu_slice #(
     // Scan chains are stitched after synthesis.
     assign scan_out = 4'd0;
 
+    // Local reset
+    // The units see the reset one cycle after the port, and the ingress readys
+    // fall in that same cycle, so no beat is taken by logic in reset.
+    logic reset_local;
+    logic ingress_enable;
+
+    always_ff @(posedge clk) begin
+        reset_local <= rst;
+    end
+
+    assign ingress_enable = enable & ~rst;
+
     gtpu_intake u_intake (
         .clk              (clk),
-        .rst              (rst),
-        .enable           (enable),
+        .rst              (reset_local),
+        .enable           (ingress_enable),
         .scan_en          (scan_en),
         .in_desc_valid    (in_desc_valid),
         .in_desc_ready    (in_desc_ready),
@@ -170,7 +182,7 @@ module gtpu_slice #(
 
     gtpu_cfg u_cfg (
         .clk            (clk),
-        .rst            (rst),
+        .rst            (reset_local),
         .scan_en        (scan_en),
         .cfg_sel        (cfg_sel),
         .cfg_write      (cfg_write),
@@ -227,7 +239,7 @@ module gtpu_slice #(
         .CHAIN_BYTES (CHAIN_BYTES)
     ) u_ext (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (reset_local),
         .scan_en      (scan_en),
         .x1_valid     (x1_valid),
         .chain_rdata  (chain_rdata),
@@ -245,7 +257,7 @@ module gtpu_slice #(
 
     gtpu_fixup u_fixup (
         .clk          (clk),
-        .rst          (rst),
+        .rst          (reset_local),
         .x1_valid     (x1_valid),
         .tmpl_rdata   (tmpl_rdata),
         .x1_length    (x1_length),
@@ -281,7 +293,7 @@ module gtpu_slice #(
         .CHAIN_BYTES (CHAIN_BYTES)
     ) u_xbar (
         .clk           (clk),
-        .rst           (rst),
+        .rst           (reset_local),
         .scan_en       (scan_en),
         .alloc         (pop_read),
         .slot_free     (slot_free),
@@ -319,8 +331,8 @@ module gtpu_slice #(
 
     gtpu_align u_align (
         .clk             (clk),
-        .rst             (rst),
-        .enable          (enable),
+        .rst             (reset_local),
+        .enable          (ingress_enable),
         .in_pkt_valid    (in_pkt_valid),
         .in_pkt_ready    (in_pkt_ready),
         .in_pkt_data     (in_pkt_data),

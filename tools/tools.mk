@@ -14,6 +14,7 @@ PLACE_AND_ROUTE = laypnr -exit
 DRAW = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 SIMULATE = poppy sim
-CHECK_EQUIVALENCE = eqcheck --config
+# Equivalence: TOP, netlist, synthesis folder, work folder, scan (0 or 1), file list, Liberty
+EQUIVALENCE = tools/equiv.sh
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version

@@ -19,12 +19,14 @@ SLICE_RTL := $(addprefix rtl/,gtpu_slice.sv gtpu_intake.sv gtpu_cfg.sv gtpu_ext.
     gtpu_xbar.sv gtpu_align.sv gtpu_tmpl_ram.sv gtpu_chain_ram.sv gtpu_fifo_ram.sv \
     gtpu_clock_gate.sv gtpu_sync.sv)
 SLICE_MACRO_LIBS := $(addprefix $(KIT_LIB)/,fakeram7_64x256.lib fakeram_256x128.lib fakeregfile_64x64.lib)
+CELL_LIBS := $(foreach vt,RVT LVT,$(wildcard $(addprefix $(KIT_LIB)/asap7sc7p5t_,$(addsuffix _$(vt)_SS_nldm_*.lib.gz,INVBUF SIMPLE AO OA)) \
+    $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))
 SLICE_SDC := constraints/gtpu_slice.func.sdc
 FLOW_COMMON := flow/checks.tcl flow/libraries.tcl flow/lefs.tcl
 
 slice-env = DESIGN=gtpu_slice RESULTS=$(CURDIR)/$(SLICE) SDC=$(CURDIR)/$(SLICE_SDC)
 
-.PHONY: all synth floorplan scan pdn global stitch place picture flow-check versions clean-slice FORCE
+.PHONY: all synth floorplan scan pdn global stitch place picture equiv equiv-stitch flow-check versions clean-slice FORCE
 all: place
 
 synth: $(SLICE)/1_synth.v
@@ -36,8 +38,17 @@ stitch: $(SLICE)/4_stitch.odb
 place: $(SLICE)/4_place.odb
 picture: $(SLICE)/place.png
 
-# The flow that every landing runs: through global placement, with its checks
-flow-check: $(SLICE)/4_stitch.odb
+# The flow that every landing runs: through global placement, with its checks,
+# and the last netlist proved equal to the RTL
+flow-check: $(SLICE)/4_stitch.odb equiv-stitch
+
+equiv: $(SLICE)/1_synth.v
+	$(EQUIVALENCE) gtpu_slice $< $(SLICE) $(SLICE)/equiv/synth 0 $(SLICE)/synth_sources.txt \
+	    $(CELL_LIBS) $(SLICE_MACRO_LIBS) 2>&1 | tee $(SLICE)/logs/equiv_synth.log
+
+equiv-stitch: $(SLICE)/4_stitch.odb
+	$(EQUIVALENCE) gtpu_slice $(SLICE)/4_stitch.v $(SLICE) $(SLICE)/equiv/stitch 1 $(SLICE)/synth_sources.txt \
+	    $(CELL_LIBS) $(SLICE_MACRO_LIBS) 2>&1 | tee $(SLICE)/logs/equiv_stitch.log
 
 # Stages rerun when the content of their inputs changes, not their dates.
 # Each stamp is rewritten only when the hashes of its inputs differ.

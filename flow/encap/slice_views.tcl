@@ -23,8 +23,10 @@ foreach macro {fakeram7_64x256 fakeram_256x128 fakeregfile_64x64} {
 read_db $::env(SLICE_DB)
 set block [ord::get_db_block]
 
-# The tree is timed as built once the database is past clock tree synthesis
-set ::clock_tree_built [regexp {^[4-6]_} [file tail $::env(SLICE_DB)]]
+# The tree is timed as built once the clock port no longer drives the sinks directly
+set clock_loads [llength [[[$block findBTerm clk] getNet] getITerms]]
+set ::clock_tree_built [expr {$clock_loads < 50}]
+puts "clock port drives $clock_loads pins, tree built: $::clock_tree_built"
 
 # Constraints without the port driver
 # write_timing_model would count the clock port's driving cell into every arc
@@ -50,7 +52,37 @@ if {$placed} { estimate_parasitics -placement }
 puts "slice database [file tail $::env(SLICE_DB)], $placed placed cells"
 
 set corner_name [string tolower $corner]
-write_timing_model -library_name gtpu_slice_$corner_name -cell_name gtpu_slice $views/gtpu_slice_$corner_name.lib
+set view $views/gtpu_slice_$corner_name.lib
+write_timing_model -library_name gtpu_slice_$corner_name -cell_name gtpu_slice $view
+
+# Before the tree is built the model times the clock through the unbuffered
+# clock gates (about 5 ns late), which the top would take as insertion delay.
+# The clock tree arcs are dropped from such a view, so the top sees an ideal clock.
+proc drop_clock_tree_arcs {path} {
+    set file [open $path]
+    set lines [split [read $file] \n]
+    close $file
+    set kept {}
+    set group {}
+    set depth 0
+    foreach line $lines {
+        if {[llength $group] || [string trim $line] eq "timing() \{"} {
+            lappend group $line
+            incr depth [regexp -all {\{} $line]
+            incr depth [expr {-[regexp -all {\}} $line]}]
+            if {!$depth} {
+                if {![string match "*_clock_tree_path*" [join $group]]} { lappend kept {*}$group }
+                set group {}
+            }
+            continue
+        }
+        lappend kept $line
+    }
+    set file [open $path w]
+    puts -nonewline $file [join $kept \n]
+    close $file
+}
+if {!$::clock_tree_built} { drop_clock_tree_arcs $view }
 
 if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $views/gtpu_slice.lef

@@ -22,6 +22,7 @@ SLICE_MACRO_LIBS := $(addprefix $(KIT_LIB)/,fakeram7_64x256.lib fakeram_256x128.
 CELL_LIBS := $(foreach vt,RVT LVT,$(wildcard $(addprefix $(KIT_LIB)/asap7sc7p5t_,$(addsuffix _$(vt)_SS_nldm_*.lib.gz,INVBUF SIMPLE AO OA)) \
     $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))
 SLICE_SDC := constraints/gtpu_slice.func.sdc
+SLICE_SHIFT_SDC := constraints/gtpu_slice.shift.sdc
 FLOW_COMMON := flow/checks.tcl flow/libraries.tcl flow/lefs.tcl
 
 slice-env = DESIGN=gtpu_slice RESULTS=$(CURDIR)/$(SLICE) SDC=$(CURDIR)/$(SLICE_SDC)
@@ -40,7 +41,7 @@ picture: $(SLICE)/place.png
 
 # The flow that every landing runs: through global placement, with its checks,
 # and the last netlist proved equal to the RTL
-flow-check: $(SLICE)/4_stitch.odb equiv-stitch
+flow-check: $(SLICE)/4_stitch.odb $(SLICE)/shift_mode.ok equiv-stitch
 
 equiv: $(SLICE)/1_synth.v
 	$(EQUIVALENCE) gtpu_slice $< $(SLICE) $(SLICE)/equiv/synth 0 $(SLICE)/synth_sources.txt \
@@ -65,6 +66,7 @@ $(SLICE)/hash/global.sha: flow/place_global.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SL
 $(SLICE)/hash/stitch.sha: flow/scan_stitch.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE)/4_global.odb
 $(SLICE)/hash/place.sha: flow/place_detail.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE)/4_stitch.odb
 $(SLICE)/hash/picture.sha: flow/picture.tcl $(SLICE)/4_place.def
+$(SLICE)/hash/shift_mode.sha: flow/check_mode.tcl $(FLOW_COMMON) $(SLICE_SHIFT_SDC) $(SLICE)/4_stitch.odb
 
 $(SLICE)/1_synth.v: $(SLICE)/hash/synth.sha
 	printf '%s\n' $(SLICE_RTL) > $(SLICE)/synth_sources.txt
@@ -88,6 +90,12 @@ $(SLICE)/4_stitch.odb: $(SLICE)/hash/stitch.sha
 
 $(SLICE)/4_place.odb $(SLICE)/4_place.def &: $(SLICE)/hash/place.sha
 	$(slice-env) $(PLACE_AND_ROUTE) flow/place_detail.tcl 2>&1 | tee $(SLICE)/logs/4_place.log
+
+# The shift mode's constraints, read strictly on the stitched slice
+$(SLICE)/shift_mode.ok: $(SLICE)/hash/shift_mode.sha
+	DESIGN=gtpu_slice RESULTS=$(CURDIR)/$(SLICE) SDC=$(CURDIR)/$(SLICE_SHIFT_SDC) \
+	    $(PLACE_AND_ROUTE) flow/check_mode.tcl 2>&1 | tee $(SLICE)/logs/shift_mode.log
+	touch $@
 
 $(SLICE)/place.png: $(SLICE)/hash/picture.sha
 	DEF=$(CURDIR)/$(SLICE)/4_place.def IMAGE=$(CURDIR)/$@ $(DRAW) flow/picture.tcl 2>&1 | tee $(SLICE)/logs/picture.log

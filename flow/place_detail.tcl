@@ -40,8 +40,15 @@ file mkdir $reports
 report_worst_slack -max > $reports/4_place_wns.rpt
 report_tns >> $reports/4_place_wns.rpt
 report_worst_slack -min >> $reports/4_place_wns.rpt
+set path_fields {fanout capacitance slew input_pins}
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-    -fields {fanout capacitance slew input_pins} -digits 1 > $reports/4_place_paths.rpt
+    -fields $path_fields -digits 1 > $reports/4_place_paths.rpt
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
+    -group_path_count 10 -endpoint_path_count 1 -fields $path_fields -digits 1 > $reports/4_place_paths_internal.rpt
+report_checks -path_delay max -from [all_inputs] -group_path_count 5 -endpoint_path_count 1 \
+    -fields $path_fields -digits 1 > $reports/4_place_paths_inputs.rpt
+report_checks -path_delay max -to [all_outputs] -group_path_count 5 -endpoint_path_count 1 \
+    -fields $path_fields -digits 1 > $reports/4_place_paths_outputs.rpt
 report_design_area > $reports/4_place_area.rpt
 report_cell_usage >> $reports/4_place_area.rpt
 

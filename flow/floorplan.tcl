@@ -16,6 +16,7 @@ check_constraints
 set utilization 0.46
 set row_height 0.27
 set rows 384
+# A width step of 0.432 um is a whole number of sites and of M3 to M5 tracks.
 set width_step 0.432
 
 set cell_area 0.0
@@ -63,14 +64,22 @@ if {[llength $fifos] != 4 || ![info exists template_low] || ![info exists templa
 
 # Hold buffer room on the pin side
 # Every macro pin sits on its west edge in R0. The halo there takes five
-# buffers for each input at half density. The halos are soft blockages, so
-# global placement keeps logic out of them and later repair can fill them.
+# buffers for each switching input at half density; clock pins and tied pins
+# need none. The halos are soft blockages, so global placement keeps logic
+# out of them and later repair can fill them.
 set buffer_area [get_property [get_lib_cells */BUFx2_ASAP7_75t_R] area]
+set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
 proc pin_side_halo {name} {
     set inst [[ord::get_db_block] findInst $name]
     set inputs 0
     foreach term [$inst getITerms] {
-        if {[$term isInputSignal] && [$term getNet] ne "NULL"} { incr inputs }
+        set net [$term getNet]
+        if {![$term isInputSignal] || $net eq "NULL" || $net eq $::clock_net} continue
+        set tied 0
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal] && [string match TIE* [[[$driver getInst] getMaster] getName]]} { set tied 1 }
+        }
+        if {!$tied} { incr inputs }
     }
     set height [expr {[[$inst getMaster] getHeight] / 1000.0}]
     set halo [expr {5 * $inputs * $::buffer_area / 0.5 / $height}]
@@ -97,6 +106,7 @@ proc place_at_edge {name edge x orientation} {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     set halo [pin_side_halo $name]
     dict set ::pin_halos $name $halo
+    puts [format "macro %s at %.3f %.3f %s, pin side halo %.3f um" $name $x $y $orientation $halo]
     set west [expr {$orientation eq "R0" ? $halo : $::side_halo}]
     set east [expr {$orientation eq "MY" ? $halo : $::side_halo}]
     set low [expr {$edge eq "north" ? $y - $::side_halo : $y}]
@@ -118,6 +128,7 @@ place_at_edge [lindex $fifos 2] south $fifo_west_x R0
 place_at_edge [lindex $fifos 3] south $fifo_east_x MY
 
 # Template halves one above the other at the head of the crossbar, pins facing it
+# The crossbar, rotator and output register take the western third of the core.
 set template_x [expr {$core_left + 0.34 * $core_width}]
 set template_east [place_at_edge $template_low north $template_x R0]
 place_at_edge $template_high south $template_x R0

@@ -16,5 +16,7 @@ check_constraints
 
 global_placement -timing_driven -routability_driven -density 0.60
 
+global_connect
 check_macros
+check_supplies
 write_db $::env(RESULTS)/4_global.odb

@@ -103,5 +103,7 @@ $(SLICE)/place.png: $(SLICE)/hash/picture.sha
 versions:
 	@$(TOOL_VERSIONS)
 
+# Only what this flow writes; the slice's views for the top stay.
 clean-slice:
-	rm -rf $(SLICE)
+	rm -rf $(SLICE)/hash $(SLICE)/logs $(SLICE)/reports $(SLICE)/stages $(SLICE)/equiv \
+	    $(SLICE)/[1-4]_* $(SLICE)/synth_* $(SLICE)/reference.* $(SLICE)/shift_mode.ok $(SLICE)/place.png

@@ -32,7 +32,12 @@ module gtpu_lookup (
     logic [3:0][3:0][12:0]  queue_session;
     logic [3:0][3:0]        shifted_valid;
     logic [3:0][3:0][12:0]  shifted_session;
-    logic [3:0][3:0]        free_slot;
+    logic [3:0][3:0]        hold_slot;
+    logic [3:0][3:0]        pop_slot;
+    logic [3:0][3:0]        hold_valid;
+    logic [3:0][3:0][12:0]  hold_session;
+    logic [3:0][3:0]        pop_valid;
+    logic [3:0][3:0][12:0]  pop_session;
     logic [3:0][3:0]        next_valid;
     logic [3:0][3:0][12:0]  next_session;
     logic [3:0]             head_valid;
@@ -84,26 +89,38 @@ module gtpu_lookup (
 
     // Request queues
     // The head is always entry 0, so arbitration starts from a register.
+    // The next state is built for both outcomes of the arbiter and chosen
+    // by the dequeue at the end, which arrives late in the cycle.
     always_comb begin
         for (int s = 0; s < 4; s++) begin
             head_valid[s] = queue_valid[s][0];
             head_session[s] = queue_session[s][0];
-            if (dequeue[s]) begin
-                shifted_valid[s] = {1'b0, queue_valid[s][3:1]};
-                shifted_session[s] = {13'd0, queue_session[s][3:1]};
-            end else begin
-                shifted_valid[s] = queue_valid[s];
-                shifted_session[s] = queue_session[s];
-            end
-            free_slot[s] = ~shifted_valid[s] & {shifted_valid[s][2:0], 1'b1};
+            shifted_valid[s] = {1'b0, queue_valid[s][3:1]};
+            shifted_session[s] = {13'd0, queue_session[s][3:1]};
+            hold_slot[s] = ~queue_valid[s] & {queue_valid[s][2:0], 1'b1};
+            pop_slot[s] = ~shifted_valid[s] & {shifted_valid[s][2:0], 1'b1};
             for (int e = 0; e < 4; e++) begin
-                if (corner_valid[s] && free_slot[s][e]) begin
-                    next_valid[s][e] = 1'b1;
-                    next_session[s][e] = corner_session[s];
+                if (corner_valid[s] && hold_slot[s][e]) begin
+                    hold_valid[s][e] = 1'b1;
+                    hold_session[s][e] = corner_session[s];
                 end else begin
-                    next_valid[s][e] = shifted_valid[s][e];
-                    next_session[s][e] = shifted_session[s][e];
+                    hold_valid[s][e] = queue_valid[s][e];
+                    hold_session[s][e] = queue_session[s][e];
                 end
+                if (corner_valid[s] && pop_slot[s][e]) begin
+                    pop_valid[s][e] = 1'b1;
+                    pop_session[s][e] = corner_session[s];
+                end else begin
+                    pop_valid[s][e] = shifted_valid[s][e];
+                    pop_session[s][e] = shifted_session[s][e];
+                end
+            end
+            if (dequeue[s]) begin
+                next_valid[s] = pop_valid[s];
+                next_session[s] = pop_session[s];
+            end else begin
+                next_valid[s] = hold_valid[s];
+                next_session[s] = hold_session[s];
             end
         end
     end

@@ -111,3 +111,59 @@ proc check_grid {} {
         if {[catch {check_power_grid -net $net} message]} { flow_fail "grid of $net: $message" }
     }
 }
+
+# Scan chains, traced from each scan_in through buffers and inverters to the
+# next scan input, until scan_out; every scan flop must sit on exactly one chain.
+proc chain_next {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach term [$net getITerms] {
+            if {![$term isInputSignal]} continue
+            set inst [$term getInst]
+            set master [[$inst getMaster] getName]
+            if {[[$term getMTerm] getName] eq "SI"} {
+                lappend found $inst
+            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+                }
+            }
+        }
+        foreach port [$net getBTerms] {
+            if {[string match scan_out* [$port getName]]} { lappend found $port }
+        }
+    }
+    return $found
+}
+
+proc check_chains {count} {
+    set block [ord::get_db_block]
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]]} { incr flops }
+    }
+    set chained 0
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+        set length 0
+        while 1 {
+            set next [chain_next $net]
+            if {[llength $next] != 1} { flow_fail "chain $chain breaks after $length flops: [llength $next] successors" }
+            if {[string match *dbInst* $next]} {
+                incr length
+                set net [[$next findITerm QN] getNet]
+            } elseif {[$next getName] eq "scan_out\[$chain\]"} {
+                break
+            } else {
+                flow_fail "chain $chain ends on [$next getName]"
+            }
+            if {$length > $flops} { flow_fail "chain $chain loops" }
+        }
+        puts "chain $chain: $length flops from scan_in\[$chain\] to scan_out\[$chain\]"
+        incr chained $length
+    }
+    if {$chained != $flops} { flow_fail "$chained of $flops scan flops are on the chains" }
+}

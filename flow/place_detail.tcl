@@ -32,6 +32,7 @@ global_connect
 check_placement -verbose
 check_macros
 check_supplies
+check_chains 4
 
 # Timing at placement
 estimate_parasitics -placement

@@ -86,6 +86,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # The scan enable gets its buffer tree from repair_design in the next step.
+check_chains $chains
 check_supplies
 write_db $::env(RESULTS)/4_stitch.odb
 write_verilog -remove_cells {TAPCELL*} $::env(RESULTS)/4_stitch.v

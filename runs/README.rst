@@ -1,0 +1,28 @@
+Runs
+====
+
+One line for each run that reached a new stage or decided something. The
+records beside this table give the cause, the fix and the figures. Slack is
+at the slow corner with 5% derates and 27 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `slice_first_placement <slice_first_placement.rst>`_
+     - ``gtpu_slice``
+     - placement, ideal clock
+     - +35
+     - 0
+     - +37
+     - 0.099 (global placement)
+     - not routed
+     - 4,531

@@ -51,8 +51,8 @@ The worst setup paths at placement are these (clock ideal, SS, 5% derates,
   ready fans out through six buffer levels to the hold multiplexers of all
   256 data registers.
 - ``u_fixup.x3_s6[15]`` to ``u_xbar.g_slot[*].udp_csum[0]``, +49 ps, through
-  three full adders of the checksum's end-around carry (244 ps) and eleven
-  gates of select and fold logic (430 ps).
+  three full adders of the checksum's carry (about 230 ps) and twelve
+  gates of select and fold logic (about 440 ps).
 - ``in_pkt_valid`` (505 ps outside) to ``u_align.in_ready_q``, through a
   full adder of the FIFO count.
 - Outputs are registered and have over 100 ps to spare.

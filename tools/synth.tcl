@@ -1,6 +1,7 @@
-# Synthesis of one level, run as: gatesyn tools/synth.tcl TOP SOURCES_FILE SDC OUT_DIR THREADS MACRO_LIBS
+# Synthesis of one level, run as:
+#   gatesyn tools/synth.tcl TOP SOURCES_FILE SDC OUT_DIR THREADS MACRO_LIBS [BLACKBOXES]
 
-lassign $argv top sources_file sdc out_dir threads macro_libs
+lassign $argv top sources_file sdc out_dir threads macro_libs blackboxes
 
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set lef_dir $::env(FLOW_HOME)/platforms/asap7/lef
@@ -42,6 +43,10 @@ set_keep_registers
 set sources {}
 foreach line [split [string trim [read [open $sources_file]]] \n] {
     if {[string trim $line] ne ""} { lappend sources [string trim $line] }
+}
+# Hardened partitions stay instances; their own flow builds them.
+foreach module $blackboxes {
+    read_rtl -blackbox $module
 }
 read_rtl -top $top {*}$sources
 

@@ -107,3 +107,6 @@ versions:
 clean-slice:
 	rm -rf $(SLICE)/hash $(SLICE)/logs $(SLICE)/reports $(SLICE)/stages $(SLICE)/equiv \
 	    $(SLICE)/[1-4]_* $(SLICE)/synth_* $(SLICE)/reference.* $(SLICE)/shift_mode.ok $(SLICE)/place.png
+
+# Top level
+include flow/encap.mk

@@ -17,10 +17,9 @@ module gtpu_reset (
     // Each slice gets its own synchronizer, placed beside the slice, so its
     // reset arrives two edges after rst_n falls. A shared synchronizer and a
     // pipeline across the die would add the cycles that the egress lacks.
+    // The synchronizers themselves have no reset.
     for (genvar n = 0; n < 4; n++) begin : g_slice
-        gtpu_sync #(
-            .RESET_VALUE (1'b1)
-        ) u_slice_sync (
+        gtpu_sync u_slice_sync (
             .clk (clk),
             .rst (1'b0),
             .d   (~rst_n),
@@ -28,10 +27,8 @@ module gtpu_reset (
         );
     end
 
-    // Top logic
-    gtpu_sync #(
-        .RESET_VALUE (1'b1)
-    ) u_core_sync (
+    // Top logic, one register stage for each unit
+    gtpu_sync u_core_sync (
         .clk (clk),
         .rst (1'b0),
         .d   (~rst_n),
@@ -46,9 +43,7 @@ module gtpu_reset (
     end
 
     // APB slave
-    gtpu_sync #(
-        .RESET_VALUE (1'b1)
-    ) u_apb_sync (
+    gtpu_sync u_apb_sync (
         .clk (pclk),
         .rst (1'b0),
         .d   (~presetn),

@@ -121,6 +121,11 @@ module gtpu_encap_tb;
     bit ready_allowed = 1'b0;
     bit quiet_after_reset = 1'b1;
     int reset_edges = 0;
+    // The power-on reset starts from an unknown state, so its outputs are
+    // judged only after a margin; a later rst_n gets the three cycles the
+    // interface allows.
+    int reset_grace = 8;
+    bit valid_at_reset [SLICES];
     int preset_edges = 0;
 
     // Traffic sources
@@ -674,6 +679,7 @@ module gtpu_encap_tb;
         task assert_rst_n();
             #0.3;
             rst_n = 1'b0;
+            reset_grace = 3;
             clear_traffic_state();
         endtask
 
@@ -1235,12 +1241,18 @@ module gtpu_encap_tb;
             bit ready_to_reset;
 
             // reads under way when rst_n falls
-            for (int k = 0; k < 4; k++)
-                read_during_rst_n(3000 + 9000 * k + rng_range(0, 900));
+            for (int k = 0; k < 6; k++)
+                read_during_rst_n(4000 + 11000 * k + rng_range(0, 2000));
 
             if (!$value$plusargs("packets=%d", packets))
                 packets = 40;
             standard_setup(4, 5, 24);
+            begin
+                job_c job;
+                job = new_job(2, pool_session[0], 1, 100, 100);
+                job.desc_empty = 5'd3;
+                add_job(job);
+            end
             sources_on = 1'b1;
             feed_start(2);
             set_enable(1'b1);
@@ -1272,6 +1284,9 @@ module gtpu_encap_tb;
                 note($sformatf("slice %0d: %0d descriptors ahead, source at beat %0d", s,
                                desc_count[s] - start_count[s], beat_next[s]));
 
+            apb_expect(ERROR, 32'h0000_0004, "ERROR before rst_n");
+            apb_write(TBL_INDEX, 32'd77);
+
             // rst_n with an APB read under way and every egress ready low
             apb_write(stage_address(1, 2), 32'h5A5A_1234);
             fork
@@ -1296,6 +1311,10 @@ module gtpu_encap_tb;
                 fail("a CTRL write during the table sweep ended without pslverr");
             wait_ready();
             apb_expect(CTRL, 32'd0, "CTRL written during the sweep");
+            apb_expect(ERROR, 32'd0, "ERROR after rst_n");
+            apb_expect(TBL_INDEX, 32'd0, "TBL_INDEX after rst_n");
+            apb_expect(TBL_TEID, 32'd0, "TBL_TEID after rst_n");
+            apb_expect(TBL_ENTRY, 32'd0, "TBL_ENTRY after rst_n");
             check_counters("after rst_n");
 
             // new traffic, queued before ENABLE so it starts in the first cycle allowed
@@ -1468,6 +1487,7 @@ module gtpu_encap_tb;
                 apb_expect(stage_address(2, w), 32'h5500_0000 + w, "staging words beyond a chain read");
             apb_write(mem_cmd_address(2), 32'h0000_C807);
             apb_expect(mem_cmd_address(2), 32'h0000_C807, "MEM_CMD with both bits");
+            apb_expect(stage_address(2, 0), chain[31:0], "staging word after MEM_CMD with both bits");
 
             // session table read-back
             indices = '{0, 1, 8191, 4098};
@@ -1515,6 +1535,12 @@ module gtpu_encap_tb;
                 else
                     note($sformatf("slice %0d: snapshot in traffic at %0d packets", k, packets));
             end
+
+            // ingress stopped and started again in mid-traffic
+            set_enable(1'b0);
+            repeat (300) @(posedge clk);
+            set_enable(1'b1);
+            repeat (500) @(posedge clk);
             feeding = 1'b0;
             wait_idle();
             check_counters("registers");
@@ -1677,14 +1703,23 @@ module gtpu_encap_tb;
             reset_edges <= reset_edges + 1;
         else
             reset_edges <= 0;
-        if ((rst_n !== 1'b1 && reset_edges >= 3) || (rst_n === 1'b1 && quiet_after_reset)) begin
+        if (rst_n !== 1'b1 && monitor_on)
+            for (int s = 0; s < SLICES; s++) begin
+                if (reset_edges == 0)
+                    valid_at_reset[s] = out_valid[s] === 1'b1;
+                else if (valid_at_reset[s] && out_valid[s] === 1'b0) begin
+                    note($sformatf("slice %0d: out_valid fell %0d clock edges after rst_n", s, reset_edges));
+                    valid_at_reset[s] = 1'b0;
+                end
+            end
+        if ((rst_n !== 1'b1 && reset_edges >= reset_grace) || (rst_n === 1'b1 && quiet_after_reset)) begin
             for (int s = 0; s < SLICES; s++) begin
                 if (out_valid[s] !== 1'b0)
-                    fail($sformatf("slice %0d: out_valid is %b after the reset has acted", s, out_valid[s]));
+                    fail($sformatf("slice %0d: out_valid is %b %0d clock edges after rst_n fell", s, out_valid[s],
+                                   rst_n === 1'b1 ? -1 : reset_edges + 1));
             end
         end
-        if ((rst_n !== 1'b1 && reset_edges >= 3) || (rst_n === 1'b1 && !ready_allowed && !quiet_after_reset)
-            || (rst_n === 1'b1 && quiet_after_reset)) begin
+        if ((rst_n !== 1'b1 && reset_edges >= reset_grace) || (rst_n === 1'b1 && !ready_allowed)) begin
             for (int s = 0; s < SLICES; s++) begin
                 if (desc_ready[s] !== 1'b0 || pkt_ready[s] !== 1'b0)
                     fail($sformatf("slice %0d: ingress ready (descriptor %b, packet %b) while the ingress is off",

@@ -110,3 +110,5 @@ clean-slice:
 
 # Top level
 include flow/encap.mk
+include ci.mk
+-include scripts/checks.mk

@@ -67,3 +67,54 @@ check-clocks:
 	    grep -E "^(level|database|constraints|parasitics|FIGURE|FAIL|CHECK)" $(CLOCK_DIR)/$$corner.log; \
 	done; \
 	if [ $$status = 0 ]; then echo "CHECK PASS"; else echo "CHECK FAIL"; exit 1; fi
+
+# Flat timing
+# The top's netlist with the slice's netlist under each of u_slice0 to
+# u_slice3. Without SPEF files the parasitics are estimated from each level's
+# placement and the clocks stay ideal.
+FLAT_DIR := $(OWN_CHECKS)/flat
+FLAT_TOP_DB ?= build/gtpu_encap/4_place.odb
+FLAT_SLICE_DB ?= build/gtpu_slice/4_place.odb
+FLAT_TOP_NETLIST ?= $(FLAT_DIR)/gtpu_encap.v
+FLAT_SLICE_NETLIST ?= $(FLAT_DIR)/gtpu_slice.v
+FLAT_TOP_SPEF ?=
+FLAT_SLICE_SPEF ?=
+FLAT_SDC ?= constraints/gtpu_encap.func.sdc
+
+ifeq ($(FLAT_TOP_SPEF)$(FLAT_SLICE_SPEF),)
+flat-parasitics := estimated
+flat-top-spef := $(FLAT_DIR)/gtpu_encap.estimated.spef
+flat-slice-spef := $(FLAT_DIR)/gtpu_slice.estimated.spef
+else
+flat-parasitics := extracted
+flat-top-spef := $(FLAT_TOP_SPEF)
+flat-slice-spef := $(FLAT_SLICE_SPEF)
+endif
+
+$(FLAT_DIR)/gtpu_encap.v: $(FLAT_TOP_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	DB=$< NETLIST=$@ $(PLACE_AND_ROUTE) scripts/write_netlist.tcl > $@.log 2>&1 || { cat $@.log; false; }
+
+$(FLAT_DIR)/gtpu_slice.v: $(FLAT_SLICE_DB) scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	DB=$< NETLIST=$@ $(PLACE_AND_ROUTE) scripts/write_netlist.tcl > $@.log 2>&1 || { cat $@.log; false; }
+
+$(FLAT_DIR)/gtpu_encap.estimated.spef: $(FLAT_TOP_DB) scripts/estimate_spef.tcl $(SLICE_VIEW_FILES)
+	@mkdir -p $(@D)
+	LEVEL=gtpu_encap CORNER=SS DB=$< SPEF=$@ VIEWS=$(SLICE_VIEWS) \
+	    $(PLACE_AND_ROUTE) scripts/estimate_spef.tcl > $@.log 2>&1 || { cat $@.log; false; }
+
+$(FLAT_DIR)/gtpu_slice.estimated.spef: $(FLAT_SLICE_DB) scripts/estimate_spef.tcl
+	@mkdir -p $(@D)
+	LEVEL=gtpu_slice CORNER=SS DB=$< SPEF=$@ \
+	    $(PLACE_AND_ROUTE) scripts/estimate_spef.tcl > $@.log 2>&1 || { cat $@.log; false; }
+
+check-flat: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(flat-top-spef) $(flat-slice-spef)
+	@mkdir -p $(FLAT_DIR)
+	status=0; for corner in SS FF; do \
+	    CORNER=$$corner TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	        TOP_SPEF=$(flat-top-spef) SLICE_SPEF=$(flat-slice-spef) PARASITICS=$(flat-parasitics) SDC=$(FLAT_SDC) \
+	        $(PLACE_AND_ROUTE) -threads $(CHECK_THREADS) scripts/check_flat.tcl > $(FLAT_DIR)/$$corner.log 2>&1 || status=1; \
+	    grep -E "^(corner|netlists|parasitics|constraints|clocks|FIGURE|FAIL|CHECK)" $(FLAT_DIR)/$$corner.log; \
+	done; \
+	if [ $$status = 0 ]; then echo "CHECK PASS"; else echo "CHECK FAIL"; exit 1; fi

@@ -12,7 +12,7 @@ INVERTER = re.compile(r"^(INV|CKINV)")
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
 
-def words(text):
+def strip_comments(text):
     text = re.sub(r"//[^\n]*", "", text)
     text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
     return text
@@ -39,7 +39,6 @@ class Module:
         self.name = name
         self.ports = []
         self.widths = {}
-        self.directions = {}
         self.instances = []
         self.assigns = []
 
@@ -50,9 +49,9 @@ class Module:
             return []
         if expression.startswith("{"):
             return [bit for part in split_top(expression[1:-1]) for bit in self.bits(part)]
-        if re.match(r"^\d*'[bhd]", expression):
-            size, value = re.match(r"^(\d*)'([bhd][0-9a-fA-FxXzZ_]+)", expression).groups()
-            return ["const"] * int(size or 1)
+        constant = re.match(r"^(\d*)'[bhd]", expression)
+        if constant:
+            return ["const"] * int(constant.group(1) or 1)
         if expression.startswith("\\"):
             return [expression.split()[0]]
         match = re.match(r"^([A-Za-z_][\w$]*)\s*\[(\d+)(?::(\d+))?\]$", expression)
@@ -73,7 +72,7 @@ def parse(paths):
     modules = {}
     for path in paths:
         with open(path) as handle:
-            text = words(handle.read())
+            text = strip_comments(handle.read())
         for match in re.finditer(r"\bmodule\s+(\S+)\s*\((.*?)\);(.*?)\bendmodule", text, re.S):
             module = Module(match.group(1))
             module.ports = [port.strip() for port in match.group(2).split(",")]
@@ -87,8 +86,6 @@ def parse(paths):
                     for name in split_top(names):
                         if high is not None:
                             module.widths[name] = (int(high), int(low))
-                        if kind != "wire":
-                            module.directions[name] = kind
                     continue
                 if statement.startswith("assign"):
                     left, right = statement[len("assign"):].split("=", 1)
@@ -153,15 +150,11 @@ def flatten(modules, top):
 
     walk(modules[top], "")
     loads = {}
-    drivers = {}
     for index, (cell, name, pins) in enumerate(cells):
         for pin, bits in pins.items():
-            if not bits or bits[0] == "const":
-                continue
-            net = nets.find(bits[0])
-            table = drivers if pin in OUTPUT_PINS or (not cell.endswith(("_R", "_L")) and pin.startswith("rd_")) else loads
-            table.setdefault(net, []).append((index, pin))
-    return nets, cells, loads, drivers
+            if bits and bits[0] != "const" and pin not in OUTPUT_PINS:
+                loads.setdefault(nets.find(bits[0]), []).append((index, pin))
+    return nets, cells, loads
 
 
 def next_stops(net, nets, cells, loads, scan_outs):
@@ -196,8 +189,7 @@ def main():
     modules = parse(options.netlists)
     if options.top not in modules:
         sys.exit(f"module {options.top} not found in {' '.join(options.netlists)}")
-    top = modules[options.top]
-    nets, cells, loads, drivers = flatten(modules, options.top)
+    nets, cells, loads = flatten(modules, options.top)
 
     scan_outs = {}
     for chain in range(options.chains):

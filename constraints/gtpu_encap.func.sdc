@@ -50,17 +50,17 @@ set_input_delay {*}$clk_mean -min 0 $egress_inputs
 
 # Scan chain ends
 # They carry no data in this mode and are timed in full in the shift mode, so
-# here the whole cycle is left inside. Chain 19 is on pclk.
+# here only a tenth of the cycle is left outside. Chain 19 is on pclk.
 set clk_scan_inputs {}
 set clk_scan_outputs {}
 for {set chain 0} {$chain < 19} {incr chain} {
     lappend clk_scan_inputs "scan_in\[$chain\]"
     lappend clk_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$clk_mean 0 [get_ports $clk_scan_inputs]
-set_output_delay {*}$clk_mean 0 [get_ports $clk_scan_outputs]
-set_input_delay {*}$pclk_mean 0 [get_ports {scan_in[19]}]
-set_output_delay {*}$pclk_mean 0 [get_ports {scan_out[19]}]
+set_input_delay {*}$clk_mean 89 [get_ports $clk_scan_inputs]
+set_output_delay {*}$clk_mean 89 [get_ports $clk_scan_outputs]
+set_input_delay {*}$pclk_mean 1000 [get_ports {scan_in[19]}]
+set_output_delay {*}$pclk_mean 1000 [get_ports {scan_out[19]}]
 
 # APB
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]

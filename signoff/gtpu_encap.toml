@@ -37,12 +37,12 @@ sdc = ["constraints/gtpu_encap.func.sdc"]
 name = "shift"
 sdc = ["constraints/gtpu_encap.shift.sdc"]
 
-# Scan chain ends in the functional mode: no data, the whole cycle inside
+# Scan chain ends in the functional mode: no data, a tenth of the cycle outside
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.089]
+output_ns = [0.0, 0.089]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

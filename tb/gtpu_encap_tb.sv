@@ -110,6 +110,8 @@ module gtpu_encap_tb;
     version_t chain_history [SLICES][256][$];
     version_t session_history [8192][$];
     longint   table_cleared = 0;
+    int       newer_matches = 0;
+    int       older_matches = 0;
     int       template_epoch = 0;
 
     // APB master
@@ -462,6 +464,10 @@ module gtpu_encap_tb;
                             end
                             if (stale)
                                 continue;
+                            if (t > template_low || c > chain_low || i > session_low)
+                                newer_matches++;
+                            if (t < template_high || c < chain_high || i < session_high)
+                                older_matches++;
                             if (!receiver_sums_ok(packet, int'(templates[t].value[60*8 +: 8]), templates[t].value[61*8]))
                                 fail($sformatf("slice %0d job %0d: reference packet fails the receiver-side sums", s, job.serial));
                             return 1'b1;
@@ -1110,8 +1116,11 @@ module gtpu_encap_tb;
                         1: job = new_job(s, cleared_session, rng_range(0, 4), length, length);
                         2: job = new_job(s, pool_session[rng_range(2, 15)], rng_range(0, 4), length,
                                          rng_range(1, length));
-                        3: job = new_job(s, pool_session[rng_range(2, 15)], rng_range(0, 4), length,
-                                         length + rng_range(1, 100));
+                        3: begin
+                            length = rng_chance(20) ? 0 : length;
+                            job = new_job(s, pool_session[rng_range(2, 15)], rng_range(0, 4), length,
+                                          length + rng_range(1, 100));
+                        end
                         4: job = new_job(s, invalid_session, 1, length, length + rng_range(1, 40));
                         default: job = mix_job(s, 2, 5);
                     endcase
@@ -1154,8 +1163,10 @@ module gtpu_encap_tb;
             setup_templates(6);
             setup_chains(5);
             setup_sessions(20, 5);
-            for (int k = 0; k < pool_session.size(); k += 3)
+            for (int k = 0; k < pool_session.size(); k += 3) begin
+                pool_template[k] = 2;
                 session_write(pool_session[k], pool_teid[k], 2, 1'b1);
+            end
             drain_session = session_outside_pool();
             old_teid = rng();
             session_write(drain_session, old_teid, 5, 1'b1);
@@ -1176,7 +1187,11 @@ module gtpu_encap_tb;
                 template_write(s, 2, make_template(1'b1, 60, 1'b0));
             for (int s = 0; s < SLICES; s++)
                 chain_write(s, 2, make_chain(1, 1'b1));
-            note("templates and chains rewritten in use");
+            for (int k = 1; k < 4; k++) begin
+                pool_teid[k] = rng();
+                session_write(pool_session[k], pool_teid[k], pool_template[k], 1'b1);
+            end
+            note("templates, chains and session entries rewritten in use");
 
             // retire a session and reuse its template
             session_write(drain_session, old_teid, 5, 1'b0);
@@ -1202,6 +1217,8 @@ module gtpu_encap_tb;
             repeat (1500) @(posedge clk);
             feeding = 1'b0;
             wait_idle();
+            note($sformatf("packets that matched a version newer than at their descriptor %0d, older than the last issued %0d",
+                           newer_matches, older_matches));
             check_counters("config");
         endtask
 
@@ -1228,7 +1245,7 @@ module gtpu_encap_tb;
             else if (!error && data !== pattern)
                 fail($sformatf("APB read across rst_n returned 0x%08h without an error, expected 0x%08h", data, pattern));
             else
-                note($sformatf("APB read across rst_n at %0d ps: %s", delay_ps, error ? "error" : "right data"));
+                note($sformatf("APB read across rst_n at %0d ps: %s", delay_ps, error ? string'("error") : string'("right data")));
             wait_ready();
         endtask
 
@@ -1241,8 +1258,8 @@ module gtpu_encap_tb;
             bit ready_to_reset;
 
             // reads under way when rst_n falls
-            for (int k = 0; k < 6; k++)
-                read_during_rst_n(4000 + 11000 * k + rng_range(0, 2000));
+            for (int k = 0; k < 8; k++)
+                read_during_rst_n(4000 + 7000 * k + rng_range(0, 2000));
 
             if (!$value$plusargs("packets=%d", packets))
                 packets = 40;
@@ -1715,8 +1732,9 @@ module gtpu_encap_tb;
         if ((rst_n !== 1'b1 && reset_edges >= reset_grace) || (rst_n === 1'b1 && quiet_after_reset)) begin
             for (int s = 0; s < SLICES; s++) begin
                 if (out_valid[s] !== 1'b0)
-                    fail($sformatf("slice %0d: out_valid is %b %0d clock edges after rst_n fell", s, out_valid[s],
-                                   rst_n === 1'b1 ? -1 : reset_edges + 1));
+                    fail(rst_n === 1'b1 ? $sformatf("slice %0d: out_valid is %b after rst_n and before ENABLE", s, out_valid[s])
+                                         : $sformatf("slice %0d: out_valid is still %b %0d clock edges after rst_n fell", s,
+                                                     out_valid[s], reset_edges));
             end
         end
         if ((rst_n !== 1'b1 && reset_edges >= reset_grace) || (rst_n === 1'b1 && !ready_allowed)) begin

@@ -72,6 +72,7 @@ module gtpu_encap_tb;
     logic [11:0]  apb_paddr = 12'd0;
     logic [31:0]  apb_pwdata = 32'd0;
     logic [3:0]   apb_pstrb = 4'd0;
+    logic [2:0]   apb_pprot = 3'd0;
     logic         apb_pready;
     logic [31:0]  apb_prdata;
     logic         apb_pslverr;
@@ -117,6 +118,7 @@ module gtpu_encap_tb;
     // APB master
 
     bit apb_busy = 1'b0;
+    realtime apb_last_end = -1.0;
 
     // Ingress enable and the reset windows
 
@@ -243,8 +245,11 @@ module gtpu_encap_tb;
             while (apb_busy)
                 @(posedge pclk);
             apb_busy = 1'b1;
-            if (!now)
+            // half the accesses that follow another at once go back to back,
+            // with no idle cycle between them
+            if (!now && !($realtime == apb_last_end && rng_chance(50)))
                 @(posedge pclk);
+            apb_pprot <= 3'(rng());
             apb_psel <= 1'b1;
             apb_penable <= 1'b0;
             apb_pwrite <= write;
@@ -282,6 +287,7 @@ module gtpu_encap_tb;
             end
             apb_psel <= 1'b0;
             apb_penable <= 1'b0;
+            apb_last_end = $realtime;
             apb_busy = 1'b0;
         endtask
 
@@ -1702,7 +1708,7 @@ module gtpu_encap_tb;
         .apb_paddr               (apb_paddr),
         .apb_pwdata              (apb_pwdata),
         .apb_pstrb               (apb_pstrb),
-        .apb_pprot               (3'b000),
+        .apb_pprot               (apb_pprot),
         .apb_pready              (apb_pready),
         .apb_prdata              (apb_prdata),
         .apb_pslverr             (apb_pslverr),

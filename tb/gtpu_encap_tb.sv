@@ -45,7 +45,7 @@ module gtpu_encap_tb;
     real pclk_period = 10.0;
     longint cycle = 0;
 
-    // Design under test
+    // Ports of the design
 
     logic         desc_valid [SLICES];
     logic         desc_ready [SLICES];
@@ -1582,6 +1582,8 @@ module gtpu_encap_tb;
 
     bench_tasks seq = new;
 
+    // Clocks
+
     initial begin : main_clock
         string text;
         if ($value$plusargs("period_ns=%s", text))
@@ -1609,6 +1611,8 @@ module gtpu_encap_tb;
     always @(posedge clk)
         cycle <= cycle + 1;
 
+    // Inputs idle at time zero
+
     initial begin
         for (int s = 0; s < SLICES; s++) begin
             desc_valid[s] = 1'b0;
@@ -1624,6 +1628,8 @@ module gtpu_encap_tb;
             out_ready[s] = 1'b0;
         end
     end
+
+    // Design under test
 
     gtpu_encap dut (
         .clk                     (clk),
@@ -1761,6 +1767,8 @@ module gtpu_encap_tb;
             fail($sformatf("apb_pready is %b during presetn", apb_pready));
     end
 
+    // Sources of every slice
+
     always @(posedge clk) begin : sources
         for (int s = 0; s < SLICES; s++) begin
             job_c job;
@@ -1846,6 +1854,8 @@ module gtpu_encap_tb;
                          |-> (desc_count[s] + int'(desc_valid[s] && desc_ready[s]) > start_count[s]))
         else $error("slice %0d: a packet began before its descriptor", s);
     end
+
+    // Egress monitor of every slice
 
     always @(posedge clk) begin : egress
         for (int s = 0; s < SLICES; s++) begin

@@ -57,10 +57,14 @@ for {set chain 0} {$chain < 19} {incr chain} {
     lappend clk_scan_inputs "scan_in\[$chain\]"
     lappend clk_scan_outputs "scan_out\[$chain\]"
 }
-set_input_delay {*}$clk_mean 89 [get_ports $clk_scan_inputs]
-set_output_delay {*}$clk_mean 89 [get_ports $clk_scan_outputs]
-set_input_delay {*}$pclk_mean 1000 [get_ports {scan_in[19]}]
-set_output_delay {*}$pclk_mean 1000 [get_ports {scan_out[19]}]
+set_input_delay {*}$clk_mean -max 89 [get_ports $clk_scan_inputs]
+set_input_delay {*}$clk_mean -min 0 [get_ports $clk_scan_inputs]
+set_output_delay {*}$clk_mean -max 89 [get_ports $clk_scan_outputs]
+set_output_delay {*}$clk_mean -min 0 [get_ports $clk_scan_outputs]
+set_input_delay {*}$pclk_mean -max 1000 [get_ports {scan_in[19]}]
+set_input_delay {*}$pclk_mean -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$pclk_mean -max 1000 [get_ports {scan_out[19]}]
+set_output_delay {*}$pclk_mean -min 0 [get_ports {scan_out[19]}]
 
 # APB
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]

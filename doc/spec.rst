@@ -159,17 +159,30 @@ its west edge and all other pins on its east edge. A spine about 20 um wide
 runs along the slices' east edges, and the top's foot fills the south-east
 quadrant.
 
-==========================================  =======================================
-Item                                        Figure
-==========================================  =======================================
-slice macros                                5,452 um2 (2 x 1,556, 1,404, 4 x 234)
-slice cells (first estimate)                about 3,800 um2
-slice core at 46% (cells and macros)        about 20,100 um2, 194 x 103.68 um (384 rows)
-channels between slices                     6 um planned, 12 um at most
-box ``W x H``                               about 440 x 434 um
-``W/2``                                     5 (output buffer column) + 195 (slice) + 20 (spine)
-top banks                                   4 x 3,387 um2 = 13,548 um2
-==========================================  =======================================
+==========================================  ===========================  ==============================
+Item                                        Plan                         First synthesis and floorplan
+==========================================  ===========================  ==============================
+slice cells after synthesis                 about 26,000                 22,138 (7,081 registers)
+slice cells placed, taps aside              not planned                  25,331
+slice cell area at scan-flop size           about 3,800 um2              4,171 um2
+slice macros                                5,452 um2                    5,328 um2 (as placed, LEF size)
+slice core at 46% (cells and macros)        194 x 103.68 um              199.584 x 103.68 um (384 rows)
+top's own cells after placement             about 16,000                 16,314 (10,657 after synthesis)
+channels between slices                     6 um, 12 um at most          5.94, 6.48 and 5.94 um
+box ``W x H``                               about 440 x 434 um           451.0 x 435.24 um
+L area                                      about 143,000 um2            147,223 um2
+top banks                                   4 x 3,387 um2                4 x 3,387 um2
+==========================================  ===========================  ==============================
+
+The first synthesis sets the planned sizes above. ``CHAIN_BYTES`` is 12, the
+larger of the two sizes that the chain word allows, because the slice came
+out below its planned 26,000 cells even so. The slice holds more registers
+than the 5,000 first estimated (7,081), mostly the three template slots
+that keep minimum packets at one beat a cycle, and fewer gates, because the
+crossbar and the rotator each shift in two registered one-hot steps (by
+eights, then by ones) rather than in one 32-way select. The top's own logic
+is smaller than estimated, since its counters and lookup pipeline need no
+more.
 
 Slices 0 and 1 face the notch's west edge across the spine. The ingress of
 slices 2 and 3 enters on the west end of the notch's south edge and runs

@@ -225,7 +225,8 @@ QFI/RQI octet         ``T+4*CONTAINER+2``             ``RQI<<6 | QFI``, when PRE
 ====================  ==============================  ====================================
 
 Multi-byte fields are big-endian. ``+`` is the ones'-complement sum and
-``~`` the bitwise complement, on 16 bits. ``S4`` and ``S6`` are the
+``~`` the bitwise complement, on 16 bits. The IPv4 header checksum is sent
+as computed, 0x0000 included. ``S4`` and ``S6`` are the
 template's two partial sums. Lengths are taken modulo 2^16, and the packet
 buffer never sends a LENGTH that makes the IP length overflow.
 
@@ -252,7 +253,8 @@ Registers
 Registers are 32 bits wide and take whole-word accesses. A write whose
 ``apb_pstrb`` is not 0xF, and any access to an address not listed, ends with
 ``apb_pslverr`` and changes nothing. Bits not listed read 0 and ignore
-writes. Every register lives in the ``clk`` domain, so every access crosses
+writes. A write to a read-only register is ignored, and a read of a
+write-only register gives 0, both without an error. Every register lives in the ``clk`` domain, so every access crosses
 to ``clk`` and back and takes a few ``pclk`` cycles.
 
 ==============================  ==========  ======  ===================================================
@@ -316,7 +318,10 @@ Counters
 
 Each slice has four counters, all cleared by ``rst_n`` and wrapping at their
 width: packets sent (48 bits), bytes sent (64 bits, ``H+P`` a packet),
-packets dropped and packets with a length error (32 bits each). A dropped
+packets dropped and packets with a length error (32 bits each). A packet
+and its bytes are counted when its last beat is sent, and a length error
+when the slice has taken the whole payload, so a snapshot may hold the one
+without the other. A dropped
 packet counts no length error. Registers read the snapshot, which a write
 to SNAPSHOT takes of all 16 counters in the same cycle.
 
@@ -324,8 +329,9 @@ Drain
 ~~~~~
 
 A write to a slice's DRAIN register marks every lookup that the slice has
-issued so far. DRAIN bit 0 reads 1 once each marked lookup's packet has read
-its template, or has been dropped. Software retires a session and reuses its
+issued before the write. DRAIN bit 0 reads 1 once each marked lookup's
+packet has read its template, or has been dropped, and reads 1 while no
+drain is pending. Software retires a session and reuses its
 template as follows: clear the session's VALID, write DRAIN of every slice,
 wait until each reads 1, then write the template.
 
@@ -367,16 +373,18 @@ Hold each low for at least four cycles of its clock, and of ``clk`` for
 * Clears the slices, the lookup path, the counters, CTRL, ERROR and the
   table access registers. Templates, chains and the held APB read data keep
   their contents.
-* An egress packet under way ends without its end beat: ``outN_valid`` falls
-  within five cycles of ``clk`` after ``rst_n`` falls, whatever ``outN_ready``
-  does.
-* Both ingress ``ready`` outputs fall within five cycles of ``clk`` after
-  ``rst_n`` falls, in the same cycle as the logic behind them enters reset,
-  and stay 0 until the sweep has ended and software has set ENABLE.
+* An egress packet under way ends without its end beat: ``outN_valid`` is 0
+  after the fifth rising edge of ``clk`` that follows the fall of ``rst_n``,
+  whatever ``outN_ready`` does.
+* Both ingress ``ready`` outputs are 0 after the fifth rising edge of ``clk``
+  that follows the fall of ``rst_n``, from the same cycle as the logic
+  behind them enters reset, and stay 0 until the sweep has ended and
+  software has set ENABLE.
 * After the reset the engine writes zero to every session entry, 2,048
-  cycles on the four banks at once, then sets STATUS.READY. Until then every APB access ends with
-  ``apb_pslverr``, and one that was waiting for ``clk`` when ``rst_n`` fell
-  ends so too.
+  cycles on the four banks at once, then sets STATUS.READY. Until then
+  every APB access ends with ``apb_pslverr`` and changes nothing, and one
+  that was waiting for ``clk`` when ``rst_n`` fell ends so too. A STATUS
+  read therefore gives READY = 1 or an error.
 * ``rst_n`` is shared with the packet buffer's engine-side ports and the MACs'
   framing. After the reset the packet buffer may finish the packet it was
   sending; the slice drops packet beats until one with ``start``. From then

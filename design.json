@@ -49,6 +49,7 @@
   "bench": {
     "top": "gtpu_encap_tb",
     "files": [
+      "tb/gtpu_tb_pkg.sv",
       "tb/gtpu_encap_tb.sv"
     ],
     "inc": [
@@ -59,8 +60,19 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=directed"
-    ]
+      "+test=directed",
+      "+test=workload",
+      "+test=hotbank",
+      "+test=backpressure",
+      "+test=backpressure +seed=2",
+      "+test=errors",
+      "+test=config",
+      "+test=config +seed=2",
+      "+test=rstn",
+      "+test=presetn",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/gtpu_model.py",

@@ -37,6 +37,7 @@
       "rtl/gtpu_lookup.sv",
       "rtl/gtpu_regs.sv",
       "rtl/gtpu_reset.sv",
+      "tb/gtpu_tb_pkg.sv",
       "tb/gtpu_encap_tb.sv"
     ],
     "inc": [
@@ -48,8 +49,19 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=directed"
-    ]
+      "+test=directed",
+      "+test=workload",
+      "+test=hotbank",
+      "+test=backpressure",
+      "+test=backpressure +seed=2",
+      "+test=errors",
+      "+test=config",
+      "+test=config +seed=2",
+      "+test=rstn",
+      "+test=presetn",
+      "+test=registers"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/gtpu_model.py",

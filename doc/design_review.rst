@@ -20,7 +20,7 @@ covers it. Bench runs are named as in the testbench's README
      - serious
      - IPv6 template 2001:db8::1 to 2001:db8::2, TEID 0x12345678, chain ``01 00 49 00``, P = 20: the planned terms left out the TEID words, the QFI/RQI octet and the next type
      - the UDP checksum takes ten terms, the template holds zero TEID and next type, the chain word has a container flag
-     - bench ``directed`` (IPv6, chains of 0 to 12 bytes), and the model's receiver-side check
+     - bench ``directed`` (IPv6, chains of 0 to 12 bytes), and the model's receiver-side check. The four missing terms add up to 0xB231 as the finding says; with UDP source port 2152, flags 0x34 and a zero payload the model gives 0xAB04 for the whole checksum, which the receiver-side sum confirms, so the finding's 0xD1E6 rests on field values it does not state
    * - R2
      - serious
      - four slices of two-beat packets on one bank reached 50% of their beats

@@ -99,9 +99,28 @@ set core_right [expr {$margin_x + $core_width}]
 set core_bottom $margin_y
 set core_top [expr {$margin_y + $core_height}]
 set pin_halos {}
+# The router reaches a macro's M4 pins only along M4 tracks (0.012 um plus a
+# multiple of 0.048), so the macro moves off the edge by up to one track
+# until its pins' centres lie on them.
+proc pin_track_offset {name y} {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} continue
+        foreach box [[lindex [$mterm getMPins] 0] getGeometry] {
+            if {[[$box getTechLayer] getName] ne "M4"} continue
+            set centre [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+            set off [expr {fmod($y + $centre - 0.012, 0.048)}]
+            return [expr {round(1000 * ($off < 0 ? $off + 0.048 : $off)) / 1000.0}]
+        }
+    }
+    return 0.0
+}
+
 proc place_at_edge {name edge x orientation} {
     lassign [macro_size $name] width height
     set y [expr {$edge eq "north" ? $::core_top - $height : $::core_bottom}]
+    set off [pin_track_offset $name $y]
+    if {$off > 0} { set y [expr {$edge eq "north" ? $y - $off : $y + 0.048 - $off}] }
     set x [expr {round($x / 0.054) * 0.054}]
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
     set halo [pin_side_halo $name]
@@ -121,7 +140,9 @@ proc place_at_edge {name edge x orientation} {
 set fifo_width [lindex [macro_size [lindex $fifos 0]] 0]
 set input_room 12.0
 set fifo_east_x [expr {$core_right - $input_room - $fifo_width}]
-set fifo_west_x [expr {$fifo_east_x - $fifo_width}]
+# A gap of about 0.1 um between the pair keeps their obstructions apart by
+# more than the metal spacing.
+set fifo_west_x [expr {$fifo_east_x - $fifo_width - 0.1}]
 place_at_edge [lindex $fifos 0] north $fifo_west_x R0
 place_at_edge [lindex $fifos 1] north $fifo_east_x MY
 place_at_edge [lindex $fifos 2] south $fifo_west_x R0

@@ -114,6 +114,7 @@ proc check_grid {} {
 
 # Scan chains, traced from each scan_in through buffers and inverters to the
 # next scan input, until scan_out; every scan flop must sit on exactly one chain.
+# Timing repair may drive a wide QN net through a clock inverter (CKINVDC).
 proc chain_next {net} {
     set found {}
     set nets [list $net]
@@ -126,7 +127,7 @@ proc chain_next {net} {
             set master [[$inst getMaster] getName]
             if {[[$term getMTerm] getName] eq "SI"} {
                 lappend found $inst
-            } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+            } elseif {[regexp {^(BUF|INV|HB|CKINV)} $master]} {
                 foreach out [$inst getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
                 }

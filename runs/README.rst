@@ -26,3 +26,12 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - 0.099 (global placement)
      - not routed
      - 4,531
+   * - `slice_first_route <slice_first_route.rst>`_
+     - ``gtpu_slice``
+     - routed, filled, GDS and views
+     - +71
+     - 0
+     - -19 (FF)
+     - 786 edges over adjusted capacity, none over tracks
+     - 0
+     - see record

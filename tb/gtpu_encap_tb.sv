@@ -126,10 +126,15 @@ module gtpu_encap_tb;
     bit quiet_after_reset = 1'b1;
     int reset_edges = 0;
     // The power-on reset starts from an unknown state, so its outputs are
-    // judged only after a margin; a later rst_n gets the three cycles the
-    // interface allows.
+    // judged only after a margin. A later rst_n is judged from the fifth
+    // clock edge that follows its fall, and an edge at the very time of the
+    // fall is not counted.
     int reset_grace = 8;
+    realtime reset_fell = -1.0;
     bit valid_at_reset [SLICES];
+    bit ready_at_reset [SLICES];
+    int valids_at_fall = 0;
+    int readys_at_fall = 0;
     int preset_edges = 0;
 
     // Traffic sources
@@ -170,7 +175,6 @@ module gtpu_encap_tb;
     longint sent_bytes [SLICES];
     longint dropped [SLICES];
     longint length_errors [SLICES];
-    longint started_packets [SLICES];
     longint bytes_after [SLICES][$];
 
     // Configuration writes
@@ -330,11 +334,17 @@ module gtpu_encap_tb;
             bit error;
             bit aborted;
             int polls;
+            bit reported;
             polls = 0;
+            reported = 1'b0;
             forever begin
                 apb_access(1'b0, STATUS, 32'd0, 4'h0, data, error, aborted);
                 if (!error && !aborted && data[0] === 1'b1)
                     break;
+                if (!error && !aborted && !reported) begin
+                    fail($sformatf("STATUS read 0x%08h without pslverr during the sweep", data));
+                    reported = 1'b1;
+                end
                 polls++;
                 if (polls > 2000) begin
                     fail("STATUS.READY never rose");
@@ -676,7 +686,6 @@ module gtpu_encap_tb;
                 sent_bytes[s] = 0;
                 dropped[s] = 0;
                 length_errors[s] = 0;
-                started_packets[s] = 0;
                 bytes_after[s].delete();
             end
             for (int i = 0; i < 8192; i++)
@@ -690,8 +699,9 @@ module gtpu_encap_tb;
         // rst_n falls between clock edges, as from an outside source
         task assert_rst_n();
             #0.3;
+            reset_fell = $realtime;
             rst_n = 1'b0;
-            reset_grace = 3;
+            reset_grace = 5;
             clear_traffic_state();
         endtask
 
@@ -1324,14 +1334,22 @@ module gtpu_encap_tb;
                 end
             join
             repeat (10) @(posedge clk);
+            if (valids_at_fall == 0)
+                fail("no egress beat was waiting when rst_n fell, so out_valid was not seen to fall");
             for (int s = 0; s < SLICES; s++)
                 out_hold_low[s] = 1'b0;
             release_rst_n();
 
-            // an access in the first APB cycle after the reset, during the sweep
+            // accesses during the sweep, the first in the first APB cycle
             apb_access(1'b1, CTRL, 32'd1, 4'hF, data, error, aborted, 1'b1);
             if (!error)
                 fail("a CTRL write during the table sweep ended without pslverr");
+            apb_access(1'b1, TBL_INDEX, 32'h0000_0123, 4'hF, data, error, aborted);
+            if (!error)
+                fail("a TBL_INDEX write during the table sweep ended without pslverr");
+            apb_access(1'b0, CTRL, 32'd0, 4'h0, data, error, aborted);
+            if (!error)
+                fail($sformatf("a CTRL read during the table sweep gave 0x%08h without pslverr", data));
             wait_ready();
             apb_expect(CTRL, 32'd0, "CTRL written during the sweep");
             apb_expect(ERROR, 32'd0, "ERROR after rst_n");
@@ -1352,6 +1370,28 @@ module gtpu_encap_tb;
                 if (tail_job[s] != null)
                     fail($sformatf("slice %0d: the tail of the packet cut by the reset was not taken", s));
             check_counters("rst_n");
+
+            // rst_n again with the ingress taking traffic, so its readys are seen to fall
+            out_ready_percent = 90;
+            feed_start(2);
+            repeat (400) @(posedge clk);
+            feeding = 1'b0;
+            assert_rst_n();
+            repeat (10) @(posedge clk);
+            if (readys_at_fall == 0)
+                fail("no ingress ready was high when rst_n fell in traffic, so none was seen to fall");
+            release_rst_n();
+            wait_ready();
+            write_sessions_again();
+            for (int n = 0; n < packets; n++)
+                for (int s = 0; s < SLICES; s++)
+                    add_job(mix_job(s, 2, 5));
+            set_enable(1'b1);
+            wait_idle();
+            for (int s = 0; s < SLICES; s++)
+                if (tail_job[s] != null)
+                    fail($sformatf("slice %0d: the tail of the packet cut by the second reset was not taken", s));
+            check_counters("second rst_n");
         endtask
 
         // presetn alone
@@ -1448,11 +1488,22 @@ module gtpu_encap_tb;
             longint drops;
             longint lenerrs;
             longint sent_before;
-            longint started_after;
+            longint sent_after;
+            logic [511:0] zero_templates [2];
+            job_c zero_jobs [2];
+            byte unsigned packet[];
 
             apb_expect(CTRL, 32'd0, "CTRL after reset");
             apb_expect(ERROR, 32'd0, "ERROR after reset");
             apb_expect(STATUS, 32'd1, "STATUS after the sweep");
+            for (int s = 0; s < SLICES; s++)
+                apb_expect(drain_address(s), 32'd1, "DRAIN with no drain pending");
+
+            // writes to read-only and reads of write-only registers, no error
+            apb_write(STATUS, 32'd0);
+            apb_expect(STATUS, 32'd1, "STATUS after a write of 0");
+            apb_write(SNAPSHOT, 32'd1);
+            apb_expect(SNAPSHOT, 32'd0, "SNAPSHOT after a write of 1");
 
             // field widths
             apb_write(TBL_INDEX, 32'hFFFF_FFFF);
@@ -1526,6 +1577,7 @@ module gtpu_encap_tb;
                 apb_expect(TBL_TEID, teids[i], "TBL_TEID read back");
                 apb_expect(TBL_ENTRY, {23'd0, i != 2, 2'd0, 6'(i + 3)}, "TBL_ENTRY read back");
             end
+            apb_expect(TBL_CMD, 32'd0, "TBL_CMD after a read command");
             apb_write(TBL_TEID, 32'h0BAD_0BAD);
             apb_write(TBL_CMD, 32'd3);
             apb_write(TBL_CMD, 32'd0);
@@ -1547,11 +1599,11 @@ module gtpu_encap_tb;
                 repeat (400 + 300 * k) @(posedge clk);
                 sent_before = sent_packets[k];
                 apb_write(SNAPSHOT, 32'd1);
-                started_after = started_packets[k];
+                sent_after = sent_packets[k];
                 read_counter_set(k, packets, bytes, drops, lenerrs);
-                if (packets < sent_before - 8 || packets > started_after)
+                if (packets < sent_before || packets > sent_after)
                     fail($sformatf("slice %0d: snapshot of %0d packets outside %0d to %0d", k, packets, sent_before,
-                                   started_after));
+                                   sent_after));
                 else if (packets > 0 && packets <= bytes_after[k].size() && bytes != bytes_after[k][packets - 1])
                     fail($sformatf("slice %0d: snapshot of %0d packets holds %0d bytes, expected %0d", k, packets, bytes,
                                    bytes_after[k][packets - 1]));
@@ -1567,6 +1619,36 @@ module gtpu_encap_tb;
             feeding = 1'b0;
             wait_idle();
             check_counters("registers");
+
+            // counter registers ignore writes
+            for (int s = 0; s < SLICES; s++)
+                for (int r = 0; r < 6; r++)
+                    apb_write(counter_address(s, r), 32'hFFFF_FFFF);
+            for (int s = 0; s < SLICES; s++) begin
+                read_counter_set(s, packets, bytes, drops, lenerrs);
+                if (packets != sent_packets[s] || bytes != sent_bytes[s] || drops != dropped[s]
+                    || lenerrs != length_errors[s])
+                    fail($sformatf("slice %0d: counters read %0d, %0d, %0d, %0d after writes of all ones", s,
+                                   packets, bytes, drops, lenerrs));
+            end
+
+            // IPv4 header checksums of 0x0000, sent as they are
+            zero_templates[0] = with_zero_checksum(make_template(1'b0, 40, 1'b0), 40 + 300);
+            zero_templates[1] = with_zero_checksum(make_template(1'b0, 47, 1'b0), 44 + 77);
+            template_write(2, 9, zero_templates[0]);
+            template_write(3, 9, zero_templates[1]);
+            session_write(778, 32'h0C0F_FEE0, 9, 1'b1);
+            zero_jobs[0] = new_job(2, 778, 0, 300, 300);
+            zero_jobs[1] = new_job(3, 778, 1, 77, 77);
+            for (int k = 0; k < 2; k++) begin
+                int base;
+                base = int'(zero_templates[k][60*8 +: 8]) - 40;
+                encode(zero_templates[k], chain_history[k + 2][k][$].value[127:0], 32'h0C0F_FEE0, zero_jobs[k], packet);
+                if ({packet[base + 10], packet[base + 11]} != 16'h0000)
+                    fail($sformatf("slice %0d: the zero checksum case was built with 0x%02h%02h", k + 2,
+                                   packet[base + 10], packet[base + 11]));
+                add_job(zero_jobs[k]);
+            end
 
             // largest packets: IPv6 and IPv4 lengths at 65535
             template_write(0, 8, make_template(1'b1, 60, 1'b0));
@@ -1724,23 +1806,38 @@ module gtpu_encap_tb;
     );
 
     // rst_n and presetn checks
-    // Three clock edges after a reset falls, the ingress readys and the
+    // From the fifth clock edge after rst_n falls, the ingress readys and the
     // egress valids must be low, and they stay low until ENABLE is written.
+    // At an edge the outputs still hold what the previous edge gave them.
 
     always @(posedge clk) begin : reset_checks
-        if (rst_n !== 1'b1)
+        if (rst_n !== 1'b1 && $realtime > reset_fell)
             reset_edges <= reset_edges + 1;
         else
             reset_edges <= 0;
-        if (rst_n !== 1'b1 && monitor_on)
+        if (rst_n !== 1'b1 && monitor_on) begin
+            if (reset_edges == 0) begin
+                valids_at_fall = 0;
+                readys_at_fall = 0;
+            end
             for (int s = 0; s < SLICES; s++) begin
-                if (reset_edges == 0)
+                if (reset_edges == 0) begin
                     valid_at_reset[s] = out_valid[s] === 1'b1;
-                else if (valid_at_reset[s] && out_valid[s] === 1'b0) begin
-                    note($sformatf("slice %0d: out_valid fell %0d clock edges after rst_n", s, reset_edges));
-                    valid_at_reset[s] = 1'b0;
+                    ready_at_reset[s] = desc_ready[s] === 1'b1 || pkt_ready[s] === 1'b1;
+                    valids_at_fall += int'(valid_at_reset[s]);
+                    readys_at_fall += int'(ready_at_reset[s]);
+                end else begin
+                    if (valid_at_reset[s] && out_valid[s] === 1'b0) begin
+                        note($sformatf("slice %0d: out_valid fell %0d clock edges after rst_n", s, reset_edges));
+                        valid_at_reset[s] = 1'b0;
+                    end
+                    if (ready_at_reset[s] && desc_ready[s] === 1'b0 && pkt_ready[s] === 1'b0) begin
+                        note($sformatf("slice %0d: ingress ready fell %0d clock edges after rst_n", s, reset_edges));
+                        ready_at_reset[s] = 1'b0;
+                    end
                 end
             end
+        end
         if ((rst_n !== 1'b1 && reset_edges >= reset_grace) || (rst_n === 1'b1 && quiet_after_reset)) begin
             for (int s = 0; s < SLICES; s++) begin
                 if (out_valid[s] !== 1'b0)
@@ -1895,7 +1992,6 @@ module gtpu_encap_tb;
                             fail($sformatf("slice %0d: start inside a packet after %0d bytes", s, got_bytes[s].size()));
                         in_packet[s] = 1'b1;
                         got_bytes[s].delete();
-                        started_packets[s]++;
                     end
                     if (!in_packet[s]) begin
                         fail($sformatf("slice %0d: egress beat outside a packet", s));

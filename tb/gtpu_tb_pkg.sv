@@ -196,6 +196,27 @@ package gtpu_tb_pkg;
         return packed_bytes;
     endfunction
 
+    // Sets the Identification of an IPv4 template so that a packet of the
+    // given IPv4 total length gets a header checksum of 0x0000.
+    function automatic logic [511:0] with_zero_checksum(logic [511:0] template_bytes, int total_length);
+        int base;
+        logic [15:0] rest;
+        logic [15:0] target;
+        logic [15:0] identification;
+        base = int'(template_bytes[60*8 +: 8]) - 40;
+        rest = 16'd0;
+        for (int i = 0; i < 20; i += 2)
+            if (i != 2 && i != 4 && i != 10)
+                rest = oc_add(rest, {template_bytes[8*(base + i) +: 8], template_bytes[8*(base + i + 1) +: 8]});
+        target = ~16'(total_length);
+        identification = oc_add(target, ~rest);
+        template_bytes[8*(base + 4) +: 8] = identification[15:8];
+        template_bytes[8*(base + 5) +: 8] = identification[7:0];
+        template_bytes[8*(base + 10) +: 8] = target[15:8];
+        template_bytes[8*(base + 11) +: 8] = target[7:0];
+        return template_bytes;
+    endfunction
+
     // Extension chain builder
     // Each extension header here is one 4-byte unit, the container among
     // them where present.

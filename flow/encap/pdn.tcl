@@ -1,7 +1,7 @@
 # Power grid of the top: rails, M5 and M6 straps, M7 over everything
 
 source $::env(FLOW_DIR)/encap/setup.tcl
-read_db $::env(RESULTS)/2_floorplan.odb
+read_db $::env(RESULTS)/2_scan.odb
 
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground

@@ -1,4 +1,4 @@
-# Picture of the placed top from the DEF that placement wrote
+# Picture of the placed or routed top from its DEF
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,10 +8,10 @@ foreach macro {fakeram7_64x256 fakeram_256x128 fakeregfile_64x64 fakeram7_2048x3
     read_lef $platform/lef/$macro.lef
 }
 read_lef $::env(VIEWS)/gtpu_slice.lef
-read_def $::env(RESULTS)/4_place.def
+read_def $::env(DEF)
 
 # Cells, macros and pins, without the grid that would hide them
 save_image -width 3200 \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/* false} \
-    $::env(RESULTS)/place.png
+    $::env(IMAGE)

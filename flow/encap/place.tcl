@@ -1,7 +1,8 @@
-# Placement of the top's own cells around the slices and banks
+# Repair and legal placement of the top after the chains are stitched
 
 source $::env(FLOW_DIR)/encap/setup.tcl
-read_db $::env(RESULTS)/3_pdn.odb
+source $::env(FLOW_DIR)/encap/chains.tcl
+read_db $::env(RESULTS)/4_stitch.odb
 read_constraints $::env(SDC)
 check_constraints
 source $platform/setRC.tcl
@@ -11,20 +12,13 @@ set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* ICGx*DC_* *x1p*_ASAP7* *xp
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Port buffers
-# Every port gets a buffer at the top, so the egress buffers end up in the
-# column on the west edge and the ingress ones at the notch.
-buffer_ports
-
-# Global placement
-# The top's own cells fill a few percent of the free area, so the target
-# density is kept low enough that the lookup logic is not packed into one
-# corner of the foot.
-global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1
-
 # Design repair and legal placement
+# The scan enable is held low by case analysis, which hides its slew and
+# load from repair, so the case is lifted while its buffer tree is built.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
@@ -37,6 +31,7 @@ check_placement -verbose
 global_connect
 check_supplies
 check_macros
+check_top_chains
 
 estimate_parasitics -placement
 source $::env(FLOW_DIR)/encap/report.tcl

@@ -1,7 +1,7 @@
 Second ECO: template byte 61 bit 1 makes an IPv4 packet's UDP checksum computed from the same ten terms as IPv6.
 --- a/rtl/gtpu_fixup.sv
 +++ b/rtl/gtpu_fixup.sv
-@@ -205,7 +205,7 @@
+@@ -210,7 +210,7 @@
  
      assign udp_sum = fold(row7_s, row7_k);
      assign udp_check = (udp_sum == 16'hFFFF) ? 16'hFFFF : ~udp_sum;

@@ -24,6 +24,7 @@ module gtpu_ext #(
     output logic                   x2_present,
     output logic [15:0]            x2_sum,
     output logic [7:0]             x2_qfi_octet,
+    output logic                   x2_paging,
     output logic [8*EXT_BYTES-1:0] x3_chain
 );
 
@@ -33,6 +34,7 @@ module gtpu_ext #(
     logic         rqi;
     (* keep *) logic       ppp;
     (* keep *) logic [2:0] ppi;
+    (* keep *) logic       paging;
     logic [1:0]   container;
     logic [4:0]   qfi_place;
     logic [4:0]   split;
@@ -60,13 +62,20 @@ module gtpu_ext #(
         ppi <= x1_ppi;
     end
 
+    // The base revision never sets paging. The register and the move, gap and
+    // sums that it steers are kept, so the first ECO only changes its input.
+    always_ff @(posedge clk) begin
+        paging <= 1'b0;
+    end
+
     // Chain fields
     assign x2_first = word[103:96];
     assign x2_units = word[105:104];
     assign container = word[107:106];
     assign x2_present = word[108];
     assign x2_sum = word[127:112];
-    assign x2_qfi_octet = {1'b0, rqi, qfi};
+    assign x2_qfi_octet = {paging, rqi, qfi};
+    assign x2_paging = paging;
 
     for (genvar b = 0; b < 16; b++) begin : g_word
         assign word_byte[b] = word[8*b +: 8];
@@ -75,12 +84,14 @@ module gtpu_ext #(
     // Two segments around the container's next-type octet
     assign qfi_place = {1'b0, container, 2'd2};
     assign split = qfi_place + 5'd1;
-    assign second_shift = 5'd0;
+    assign second_shift = paging ? 5'd4 : 5'd0;
 
     always_comb begin
         for (int b = 0; b < EXT_BYTES; b++) begin
             if (b < split) begin
                 chain_byte[b] = word_byte[b];
+            end else if (b < split + second_shift) begin
+                chain_byte[b] = 8'd0;
             end else begin
                 chain_byte[b] = word_byte[(b - int'(second_shift)) % 16];
             end

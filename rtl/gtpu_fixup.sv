@@ -23,6 +23,7 @@ module gtpu_fixup (
     input  logic         x2_present,
     input  logic [15:0]  x2_sum,
     input  logic [7:0]   x2_qfi_octet,
+    input  logic         x2_paging,
 
     output logic         x3_valid,
     output logic [5:0]   x3_t,
@@ -82,6 +83,7 @@ module gtpu_fixup (
     logic [6:0]  h;
     logic [16:0] total;
     word_t       term_qfi;
+    word_t       term_first;
     word_t       row1_s;
     word_t       row1_k;
     word_t       row2_s;
@@ -150,16 +152,19 @@ module gtpu_fixup (
     end
 
     // Lengths and beat counts
-    assign clen = {1'b0, x2_units, 2'd0};
+    assign clen = {x2_units, 2'd0} + (x2_paging ? 5'd4 : 5'd0);
     assign base_len = x2_length + {11'd0, clen};
     assign h = {1'b0, x2_t} + {2'd0, clen};
     assign total = {1'b0, x2_length} + {10'd0, h};
 
-    // Terms that need no length
-    assign term_qfi = x2_present ? {x2_qfi_octet, 8'd0} : 16'd0;
+    // Terms that need no length. The paging term of the first ECO rides in
+    // spare bits: 0x8000 in the QFI/RQI octet, PPI << 5 below it, and the
+    // length octet's 0x0100 above the next-type octet.
+    assign term_qfi = x2_present ? {x2_qfi_octet, x2_paging ? {x2_ppi, 5'd0} : 8'd0} : 16'd0;
+    assign term_first = {7'd0, x2_paging, x2_first};
 
     always_comb begin
-        csa(x2_teid[31:16], x2_teid[15:0], {8'd0, x2_first}, row1_s, row1_k);
+        csa(x2_teid[31:16], x2_teid[15:0], term_first, row1_s, row1_k);
         csa(term_qfi, x2_sum, x2_psum, row2_s, row2_k);
         csa(row1_s, row1_k, row2_s, row3_s, row3_k);
         csa(row3_s, row3_k, row2_k, early_s, early_k);

@@ -96,6 +96,7 @@ module gtpu_slice #(
     logic                   x2_present;
     logic [15:0]            x2_sum;
     logic [7:0]             x2_qfi_octet;
+    logic                   x2_paging;
     logic [8*EXT_BYTES-1:0] x3_chain;
     logic                   x3_valid;
     logic [5:0]             x3_t;
@@ -252,6 +253,7 @@ module gtpu_slice #(
         .x2_present   (x2_present),
         .x2_sum       (x2_sum),
         .x2_qfi_octet (x2_qfi_octet),
+        .x2_paging    (x2_paging),
         .x3_chain     (x3_chain)
     );
 
@@ -270,6 +272,7 @@ module gtpu_slice #(
         .x2_present   (x2_present),
         .x2_sum       (x2_sum),
         .x2_qfi_octet (x2_qfi_octet),
+        .x2_paging    (x2_paging),
         .x3_valid     (x3_valid),
         .x3_t         (x3_t),
         .x3_ipv6      (x3_ipv6),

@@ -7,7 +7,7 @@ ENCAP_RTL := $(addprefix rtl/,gtpu_encap.sv gtpu_apb.sv gtpu_regs.sv gtpu_counte
 ENCAP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib
 ENCAP_SDC ?= constraints/gtpu_encap.func.sdc
 ENCAP_FLOW := flow/encap/setup.tcl flow/checks.tcl flow/libraries.tcl flow/lefs.tcl
-ENCAP_ROUTE_FLOW := flow/encap/corners.tcl flow/encap/clock_report.tcl flow/checks.tcl
+ENCAP_ROUTE_FLOW := flow/encap/corners.tcl flow/encap/clock_report.tcl flow/encap/ingress.tcl flow/checks.tcl
 
 # Slice views, written where the sign-off configuration looks for them, from
 # the latest slice database that the top should see
@@ -61,7 +61,7 @@ $(ENCAP)/hash/cts.sha: flow/encap/cts.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP_SDC) $(SLI
 $(ENCAP)/hash/grt.sha: flow/encap/route_global.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP_SDC) $(ENCAP)/5_cts.odb
 $(ENCAP)/hash/route.sha: flow/encap/route_detail.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP_SDC) $(ENCAP)/6_grt.odb
 $(ENCAP)/hash/final.sha: flow/encap/final.tcl flow/encap/chains.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP_SDC) $(ENCAP)/6_route.odb
-$(ENCAP)/hash/gds.sha: $(ENCAP)/6_final.def $(SLICE)/6_final.gds
+$(ENCAP)/hash/gds.sha: flow/encap/stream.py $(ENCAP)/6_final.def $(SLICE)/6_final.gds
 $(ENCAP)/hash/route_picture.sha: flow/encap/picture.tcl $(ENCAP)/6_final.def
 $(ENCAP)/hash/encap_views.sha: flow/encap/views.tcl flow/encap/corners.tcl $(ENCAP_SDC) $(SLICE_VIEW_FILES) \
     $(ENCAP)/6_final.odb
@@ -124,7 +124,8 @@ $(ENCAP)/6_final.odb $(ENCAP)/6_final.def $(ENCAP)/6_final.v &: $(ENCAP)/hash/fi
 	$(encap-env) $(PLACE_AND_ROUTE) flow/encap/final.tcl 2>&1 | tee $(ENCAP)/logs/6_final.log
 
 # Layout stream: the kit's cells and the slice's own stream merged into the
-# DEF. The banks have no layout in the kit and stay empty cells.
+# DEF. The banks have no layout in the kit and stay empty cells. The
+# technology file's LEF paths count from the DEF's folder.
 ENCAP_GDS_LEFS := $(addprefix $(KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
     asap7sc7p5t_28_L_1x_220121a.lef fakeram7_2048x39.lef) $(CURDIR)/$(SLICE_VIEWS)/gtpu_slice.lef
 
@@ -132,9 +133,9 @@ $(ENCAP)/6_final.gds: $(ENCAP)/hash/gds.sha
 	mkdir -p $(ENCAP)/stream
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	    --output $(ENCAP)/stream/asap7.lyt --lef-files $(ENCAP_GDS_LEFS) --reference-dir $(ENCAP)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=gtpu_encap -rd in_def=$(ENCAP)/6_final.def \
-	    -rd in_files="$(SLICE_CELL_GDS) $(SLICE)/6_final.gds" -rd seal_file= -rd layer_map= -rd out_file=$@ \
-	    -rd tech_file=$(ENCAP)/stream/asap7.lyt -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(ENCAP)/logs/6_gds.log
+	klayout -zz -rd design_name=gtpu_encap -rd in_def=$(ENCAP)/6_final.def -rd cell_files="$(SLICE_CELL_GDS)" \
+	    -rd block_files=$(SLICE)/6_final.gds -rd allow_empty='fake.*' -rd out_file=$@ \
+	    -rd tech_file=$(ENCAP)/stream/asap7.lyt -r flow/encap/stream.py 2>&1 | tee $(ENCAP)/logs/6_gds.log
 
 $(ENCAP)/route.png: $(ENCAP)/hash/route_picture.sha
 	$(encap-env) DEF=$(CURDIR)/$(ENCAP)/6_final.def IMAGE=$(CURDIR)/$@ $(ENCAP_DRAW) flow/encap/picture.tcl \

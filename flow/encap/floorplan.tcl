@@ -102,9 +102,12 @@ set half_height [expr {$height / 2}]
 # die is the L itself and no row, wire or pin of ours is put there.
 # The foot's rows stop two rows short of the notch, because pdngen drops the
 # rail of a row whose edge lies on the notch and leaves its taps unpowered.
+# The spine's rows stop two sites short of it, so the rail ends keep their
+# end-of-line room from the notch.
 set outline [list 0 0 $width 0 $width $half_height $half_width $half_height $half_width $height 0 $height]
 set foot_top [expr {$half_height - 2 * $row_height}]
-set core [list 0 0 $width 0 $width $foot_top $half_width $foot_top $half_width $height 0 $height]
+set spine_east [expr {$half_width - 2 * $site_width}]
+set core [list 0 0 $width 0 $width $foot_top $spine_east $foot_top $spine_east $height 0 $height]
 initialize_floorplan -site asap7sc7p5t -die_area $outline -core_area $core
 source $platform/openRoad/make_tracks.tcl
 set m4_grid [$block findTrackGrid $m4]
@@ -197,8 +200,13 @@ foreach slice {0 1 2 3} {
     }
 }
 
+# The router takes the notch for a wide obstruction on every layer, so the
+# notch pins stand two pitches inside, clear of its 72 nm wide-metal spacing.
+set pin_length 0.2
+set notch_gap 0.096
 proc place_on_notch_west {port y} {
-    place_pin -pin_name $port -layer M4 -location [list $::half_width $y] -pin_size {0.2 0.024}
+    set x [expr {$::half_width - $::notch_gap - $::pin_length / 2}]
+    place_pin -pin_name $port -layer M4 -location [list $x $y] -pin_size [list $::pin_length 0.024]
 }
 foreach slice {0 1} {
     foreach port [ports_matching "in${slice}_*"] {
@@ -209,19 +217,21 @@ foreach slice {0 1} {
 }
 
 # Ingress of slices 2 and 3 on the west end of the notch's south edge, on
-# every other M5 track, slice 2 first and each in its slice's pin order.
+# every other M5 track, each in its slice's pin order. Slice 3 takes the end
+# nearest the spine, because its run down the spine is the longer one.
 set m5 [[ord::get_db_tech] findLayer M5]
 set m5_grid [$block findTrackGrid $m5]
 set m5_offset [lindex [$m5_grid getGridX] 0]
 set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_offset}]
 set x [expr {round($half_width * $dbu) + 4 * $m5_pitch}]
 set x [expr {$x - ($x - $m5_offset) % $m5_pitch}]
-foreach slice {2 3} {
+foreach slice {3 2} {
     set ordered {}
     foreach port [ports_matching "in${slice}_*"] { lappend ordered [list [slice_pin_y $port] $port] }
     foreach entry [lsort -integer -decreasing -index 0 $ordered] {
-        place_pin -pin_name [lindex $entry 1] -layer M5 -location [list [expr {$x / double($dbu)}] $half_height] \
-            -pin_size {0.024 0.2}
+        place_pin -pin_name [lindex $entry 1] -layer M5 \
+            -location [list [expr {$x / double($dbu)}] [expr {$half_height - $notch_gap - $pin_length / 2}]] \
+            -pin_size [list 0.024 $pin_length]
         incr x [expr {2 * $m5_pitch}]
     }
 }
@@ -236,7 +246,14 @@ set south_pins [ports_matching {pclk rst_n presetn apb_* scan_*}]
 set scan_outputs [ports_matching {scan_out[*]}]
 set south_pins [lmap name $south_pins { if {$name in $scan_outputs} continue; set name }]
 set_io_pin_constraint -pin_names [concat $south_pins $scan_outputs] -region bottom:[expr {$spine_west + 2}]-[expr {$width - 2}]
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks
+# The pins are placed before the grid, whose M5 strap pairs (1.5 um offset,
+# 5.4 um pitch) and their via stacks reach the south edge, so those spans
+# are kept free.
+set strap_gaps {}
+for {set x 1.5} {$x < $width} {set x [expr {$x + 5.4}]} {
+    lappend strap_gaps -exclude [format "bottom:%.3f-%.3f" [expr {$x - 0.26}] [expr {$x + 0.452}]]
+}
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 4 -min_distance_in_tracks {*}$strap_gaps
 
 # Rows and taps
 # Taps every 25 um keep every cell within the kit's 30 um of a tap.

@@ -1,0 +1,33 @@
+# Final database, DEF and netlist of the top, then timing on extracted wires
+
+source $::env(FLOW_DIR)/encap/corners.tcl
+source $::env(FLOW_DIR)/encap/chains.tcl
+source $::env(FLOW_DIR)/encap/clock_report.tcl
+read_db $::env(RESULTS)/6_route.odb
+
+set reports $::env(RESULTS)/reports
+file mkdir $reports
+check_placement -verbose
+check_macros
+check_supplies
+check_top_chains
+set faults [check_wiring]
+puts "wiring faults: $faults"
+drt::check_drc -output_file $reports/6_final_drc.rpt
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $::env(RESULTS)/6_final.odb
+write_def $::env(RESULTS)/6_final.def
+write_verilog -remove_cells {TAPCELL* FILLER*} $::env(RESULTS)/6_final.v
+
+# Timing on extracted wires
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+report_stage 6_final
+report_clock_figures $reports/6_final_clock.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_limits.rpt
+report_design_area > $reports/6_final_area.rpt
+report_cell_usage >> $reports/6_final_area.rpt

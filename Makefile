@@ -172,3 +172,4 @@ clean-slice:
 include flow/encap.mk
 include ci.mk
 -include scripts/checks.mk
+include signoff.mk

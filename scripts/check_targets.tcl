@@ -143,7 +143,15 @@ proc buffered_next {net} {
             }
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
-                if {[regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+                set inst [$iterm getInst]
+                # A hardened slice passes its own chain through, from scan_in[k] to scan_out[k].
+                if {[[$inst getMaster] isBlock] &&
+                    [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit]} {
+                    set out [$inst findITerm "scan_out\[$bit\]"]
+                    if {$out ne "NULL" && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                    continue
+                }
+                if {[regexp {^(BUF|INV|HB|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
                     set out [output_of [$iterm getInst]]
                     if {$out ne "NULL"} { lappend next $out }
                 }
@@ -191,12 +199,14 @@ foreach bterm [$block getBTerms] {
         set net [output_net $what]
         if {$net eq "NULL" || $length > 100000} break
     }
-    set ok [expr {$ending eq "scan_out\[$index\]" && $length > 0 && ![string match *meta* $last]}]
+    # At the top, chains 0 to 15 run through a slice and hold no top flop.
+    set through_slice [expr {$level ne "gtpu_slice" && $index < 16}]
+    set ok [expr {$ending eq "scan_out\[$index\]" && ($length > 0 || $through_slice) && ![string match *meta* $last]}]
     result chain $ok "scan_in\[$index\]: $length flops to [expr {$ending eq {} ? {nothing} : $ending}], last $last"
     incr chained $length
     lappend lengths $length
 }
-set chain_count [expr {$level eq "gtpu_slice" ? 4 : 4}]
+set chain_count [expr {$level eq "gtpu_slice" ? 4 : 20}]
 result chains [expr {[llength $lengths] == $chain_count && $chained == $scan_flops}] \
     "[llength $lengths] chains hold $chained of $scan_flops scan flops"
 

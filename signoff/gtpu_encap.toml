@@ -29,6 +29,12 @@ lef = "build/gtpu_slice/views/gtpu_slice.lef"
 gds = "build/gtpu_slice/6_final.gds"
 lib = { slow = "build/gtpu_slice/views/gtpu_slice_ss.lib", typical = "build/gtpu_slice/views/gtpu_slice_tt.lib", fast = "build/gtpu_slice/views/gtpu_slice_ff.lib" }
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/gtpu_encap.func.sdc"]

@@ -6,6 +6,11 @@ synth = "build/gtpu_slice/1_synth.v"
 def = "build/gtpu_slice/6_final.def"
 gds = "build/gtpu_slice/6_final.gds"
 
+# The bench runs the slice where it stands in the top, banks included.
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["macros/fakeram7_2048x39.v"]
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.v"]
@@ -17,6 +22,12 @@ model = ["macros/fakeram_256x128.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [[mode]]
 name = "func"

@@ -35,3 +35,12 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - 786 edges over adjusted capacity, none over tracks
      - 0
      - see record
+   * - `slice_first_signoff <slice_first_signoff.rst>`_
+     - ``gtpu_slice``
+     - whole sign-off
+     - +39.8
+     - 0
+     - +15.4 (FF)
+     - routed
+     - 0 (router); no deck rule beyond stock
+     - 4,903

@@ -1,7 +1,6 @@
 # Functional ECOs on the routed slice
 
 # Folder of the routed database that the ECOs start from
-
 ECO_BASE ?= $(SLICE)
 ECO_DIR := build/eco
 ECO_PATCH_eco1 := eco/eco1_ppi.patch
@@ -37,7 +36,7 @@ $(ECO_DIR)/%/base.odb $(ECO_DIR)/%/base.def: $(ECO_BASE)/6_final.odb $(ECO_BASE)
 
 $(ECO_DIR)/%/6_eco.odb $(ECO_DIR)/%/6_eco.def $(ECO_DIR)/%/6_eco.v: $(ECO_DIR)/%/1_synth.v $(ECO_DIR)/%/base.odb \
     eco/eco.tcl eco/eco_patch.py $(ROUTE_COMMON)
-	ECO=$* ECO_DIR=$(CURDIR)/$(@D) BASE_DB=$(CURDIR)/$(@D)/base.odb ECO_NETLIST=$(CURDIR)/$(@D)/1_synth.v \
+	ECO=$* ECO_DIR=$(CURDIR)/$(@D) RESULTS=$(CURDIR)/$(@D) SDC=$(CURDIR)/$(SLICE_SDC) BASE_DB=$(CURDIR)/$(@D)/base.odb ECO_NETLIST=$(CURDIR)/$(@D)/1_synth.v \
 	    ECO_SCRIPTS=$(CURDIR)/eco ECO_LIBERTY="$(ECO_LIBERTY)" $(PLACE_AND_ROUTE) eco/eco.tcl 2>&1 | tee $(@D)/logs/eco.log
 
 $(ECO_DIR)/%/6_eco.gds: $(ECO_DIR)/%/6_eco.def

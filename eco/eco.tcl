@@ -2,6 +2,7 @@
 
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/corners.tcl
+source $::env(FLOW_DIR)/stage_reports.tcl
 set_thread_count $::env(THREADS)
 read_db $::env(BASE_DB)
 
@@ -118,3 +119,10 @@ puts "wiring faults: $faults"
 write_db $work/6_eco.odb
 write_def $work/6_eco.def
 write_verilog $work/6_eco.v
+
+# Timing on extracted wires, with no repair
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+report_stage 6_eco

@@ -12,6 +12,9 @@ from collections import defaultdict
 import numpy as np
 
 WORDS = 128
+# A net that random values set, or clear, fewer times than this (an equality
+# of two words, say) is rebuilt from its gates rather than matched.
+MIN_ACTIVITY = 64
 ALL_ONES = np.uint64(0xFFFFFFFFFFFFFFFF)
 
 
@@ -452,16 +455,24 @@ def main():
         counter += 1
         return f"{args.prefix}{kind}{counter}"
 
+    def trusted(net, value):
+        ones = int(np.unpackbits(value.view(np.uint8)).sum())
+        if min(ones, 64 * WORDS - ones) >= MIN_ACTIVITY:
+            return True
+        driver = fresh.drivers.get(net)
+        return fresh.constant(net) is not None or (driver is not None and new.masters.get(driver[0], "").startswith("TIE"))
+
     def resolve(net):
         if net in made:
             return made[net]
         value = fresh.value(net)
         key = value.tobytes()
-        if key in signature:
+        reliable = trusted(net, value)
+        if reliable and key in signature:
             made[net] = signature[key]
             return made[net]
         inverse = (~value).tobytes()
-        if inverse in signature:
+        if reliable and inverse in signature:
             cell = fresh_name("cell")
             output = fresh_name("net")
             new_cells.append((cell, "INVx1_ASAP7_75t_R"))
@@ -482,13 +493,14 @@ def main():
             input_net = new.pins[inst].get(input_pin)
             if input_net is not None:
                 inputs.append((input_pin, resolve(input_net)))
-        if key in signature:
+        if reliable and key in signature:
             made[net] = signature[key]
             return made[net]
         cell = fresh_name("cell")
         output = fresh_name("net")
         made[net] = output
-        signature[key] = output
+        if reliable:
+            signature[key] = output
         new_cells.append((cell, master))
         new_nets.append(output)
         connections.append((cell, pin, output))
@@ -586,7 +598,9 @@ def main():
         out.write(f"nets touched {len(touched)}\n")
     print(f"eco_patch: {len(changed)} endpoints changed, {len(new_cells)} cells added, {len(removed)} removed")
     if unmatched:
-        print(f"eco_patch: {len(unmatched)} registers of the new netlist have no match in the database")
+        print(f"eco_patch: {len(unmatched)} registers of the new netlist have no match in the database; "
+              "new flops need a clock leaf and a scan chain, which this script does not give them")
+        return 1
     return 0
 
 

@@ -1,0 +1,78 @@
+{
+  "top": "gtpu_slice",
+  "files": [
+    "build/eco/eco1/rtl/gtpu_align.sv",
+    "build/eco/eco1/rtl/gtpu_cfg.sv",
+    "build/eco/eco1/rtl/gtpu_chain_ram.sv",
+    "build/eco/eco1/rtl/gtpu_clock_gate.sv",
+    "build/eco/eco1/rtl/gtpu_ext.sv",
+    "build/eco/eco1/rtl/gtpu_fifo_ram.sv",
+    "build/eco/eco1/rtl/gtpu_fixup.sv",
+    "build/eco/eco1/rtl/gtpu_intake.sv",
+    "build/eco/eco1/rtl/gtpu_slice.sv",
+    "build/eco/eco1/rtl/gtpu_sync.sv",
+    "build/eco/eco1/rtl/gtpu_tmpl_ram.sv",
+    "build/eco/eco1/rtl/gtpu_xbar.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.8888,
+      "target_ns": 0.8888
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "gtpu_encap_tb",
+    "files": [
+      "rtl/gtpu_apb.sv",
+      "rtl/gtpu_bank_ram.sv",
+      "rtl/gtpu_counters.sv",
+      "rtl/gtpu_encap.sv",
+      "rtl/gtpu_lookup.sv",
+      "rtl/gtpu_regs.sv",
+      "rtl/gtpu_reset.sv",
+      "tb/gtpu_tb_pkg.sv",
+      "tb/gtpu_encap_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_slice0",
+    "plusargs": [
+      "+test=directed +directed=tests/cases/eco1.memh"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/gtpu_model.py",
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/gtpu_slice.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "eco_cells_added",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,137 @@
+include = "signoff/gtpu_slice.limits.toml"
+design = "designs/gtpu_slice_eco1.json"
+
+# Revision with the first ECO (PPI octet), made by `make eco1` on the routed slice
+[files]
+synth = "build/eco/eco1/1_synth.v"
+def = "build/eco/eco1/6_eco.def"
+gds = "build/eco/eco1/6_eco.gds"
+
+# The bench runs the slice where it stands in the top, banks included.
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gtpu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gtpu_slice.shift.sdc"]
+
+# Partition budgets, as derived in the budgets page; the slice keeps the rest
+# of the period.
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.505]
+output_ns = [0.0, 0.505]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "lkup_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 0.25]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "enable"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+# Scan shift: every data port has 4.5 ns of the 10 ns shift clock.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The ECO starts from the base's routed DEF, copied before the change.
+[frozen]
+start = "build/eco/eco1/base.def"
+keep = ["logic", "pins", "outline", "clock_tree", "placement"]
+except = ["u_ext.paging", "u_ext.x3_chain*", "_35839_", "_35882_", "_35956_", "_35955_", "_35849_",
+    "_35880_", "_35838_", "hold12538", "_35807_", "_35885_", "hold9422", "_35803_", "_35843_",
+    "_35953_", "hold12413", "_35802_", "_35840_", "_35848_", "_35808_", "_35804_",
+    "u_ext.paging$_DFF_P__3410", "_35850_", "_35841_", "_35805_", "_35844_", "_35881_", "_35903_",
+    "_35847_", "_35950_", "_35878_", "_35842_"]
+reason = "u_ext.paging and the length and PPI octets of u_ext.x3_chain take new logic; the other names are the gates of the base that then drive nothing and are removed, as listed by the dry run on that base"
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 1000

@@ -1,0 +1,138 @@
+include = "signoff/gtpu_slice.limits.toml"
+design = "designs/gtpu_slice_eco2.json"
+
+# Revision with the second ECO (computed IPv4 UDP checksum), made by `make eco2` on the routed slice
+[files]
+synth = "build/eco/eco2/1_synth.v"
+def = "build/eco/eco2/6_eco.def"
+gds = "build/eco/eco2/6_eco.gds"
+
+# The bench runs the slice where it stands in the top, banks included.
+[[macro]]
+name = "fakeram7_2048x39"
+model = ["macros/fakeram7_2048x39.v"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gtpu_slice.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gtpu_slice.shift.sdc"]
+
+# Partition budgets, as derived in the budgets page; the slice keeps the rest
+# of the period.
+[[timing.port]]
+name = "in_*"
+modes = ["func"]
+input_ns = [0.0, 0.505]
+output_ns = [0.0, 0.505]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "out_*"
+modes = ["func"]
+input_ns = [0.0, 0.48]
+output_ns = [0.0, 0.48]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "lkup_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "stat_*"
+modes = ["func"]
+output_ns = [0.0, 0.25]
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "rst"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "enable"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+# Scan shift: every data port has 4.5 ns of the 10 ns shift clock.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The ECO starts from the base's routed DEF, copied before the change.
+[frozen]
+start = "build/eco/eco2/base.def"
+keep = ["logic", "pins", "outline", "clock_tree", "placement"]
+except = ["u_xbar.g_slot*.udp_csum*", "remap10558", "_35449_", "_35448_", "_35455_", "_35452_",
+    "_35468_", "remap4076", "remap4075", "remap4074", "_35464_", "_35463_", "_35440_", "_35439_",
+    "_35438_", "remap10529", "_35441_", "remap10556", "remap10552", "remap10550", "remap4091",
+    "remap4093", "remap4085", "_35414_", "remap10424", "remap4089", "remap10554", "rebuffer1690",
+    "_35409_", "remap10517", "_35406_", "_35405_", "_35404_", "_35392_", "remap10516",
+    "remap10413", "remap10412", "_35385_", "_35380_", "_35368_", "_35367_"]
+reason = "the three slots of u_xbar.*.udp_csum take the new checksum select; the other names are the gates of the base that then drive nothing and are removed, as listed by the dry run on that base"
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_moved"
+max = 1000

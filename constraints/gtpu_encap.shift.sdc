@@ -32,13 +32,28 @@ set pclk_mean [at_mean_arrival pclk]
 
 set clk_inputs [get_ports {in*_desc_valid in*_desc_data[*] in*_desc_start in*_desc_end in*_desc_empty[*]
                            in*_pkt_valid in*_pkt_data[*] in*_pkt_start in*_pkt_end in*_pkt_empty[*]
-                           out*_ready scan_in[*]}]
-set clk_outputs [get_ports {in*_desc_ready in*_pkt_ready out*_valid out*_data[*] out*_start out*_end out*_empty[*]
-                            scan_out[*]}]
+                           out*_ready}]
+set clk_outputs [get_ports {in*_desc_ready in*_pkt_ready out*_valid out*_data[*] out*_start out*_end out*_empty[*]}]
 set_input_delay {*}$clk_mean -max 4500 $clk_inputs
 set_input_delay {*}$clk_mean -min 0 $clk_inputs
 set_output_delay {*}$clk_mean -max 4500 $clk_outputs
 set_output_delay {*}$clk_mean -min 0 $clk_outputs
+
+# Scan chain ends, chain 19 on pclk and the rest on clk
+set clk_scan_inputs {}
+set clk_scan_outputs {}
+for {set chain 0} {$chain < 19} {incr chain} {
+    lappend clk_scan_inputs "scan_in\[$chain\]"
+    lappend clk_scan_outputs "scan_out\[$chain\]"
+}
+set_input_delay {*}$clk_mean -max 4500 [get_ports $clk_scan_inputs]
+set_input_delay {*}$clk_mean -min 0 [get_ports $clk_scan_inputs]
+set_output_delay {*}$clk_mean -max 4500 [get_ports $clk_scan_outputs]
+set_output_delay {*}$clk_mean -min 0 [get_ports $clk_scan_outputs]
+set_input_delay {*}$pclk_mean -max 4500 [get_ports {scan_in[19]}]
+set_input_delay {*}$pclk_mean -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$pclk_mean -max 4500 [get_ports {scan_out[19]}]
+set_output_delay {*}$pclk_mean -min 0 [get_ports {scan_out[19]}]
 
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set apb_outputs [get_ports {apb_pready apb_prdata[*] apb_pslverr}]

@@ -5,7 +5,7 @@ First ECO: with PPP set and a container, load the paging register that steers th
      logic [4:0]   split;
      logic [4:0]   second_shift;
      logic [7:0]   word_byte [16];
-+    logic [7:0]   raised_byte [16];
++    logic [7:0]   raised_byte [CHAIN_BYTES];
      logic [7:0]   chain_byte [EXT_BYTES];
  
      // Chain capture
@@ -26,21 +26,22 @@ First ECO: with PPP set and a container, load the paging register that steers th
          assign word_byte[b] = word[8*b +: 8];
      end
  
-+    for (genvar b = 0; b < 16; b++) begin : g_raised
++    for (genvar b = 0; b < CHAIN_BYTES; b++) begin : g_raised
 +        assign raised_byte[b] = word_byte[b] + 8'd1;
 +    end
 +
      // Two segments around the container's next-type octet
      assign qfi_place = {1'b0, container, 2'd2};
      assign split = qfi_place + 5'd1;
-@@ -98,6 +102,12 @@
+@@ -98,6 +102,13 @@
              if (x2_present && b == int'(qfi_place)) begin
                  chain_byte[b] = x2_qfi_octet;
              end
-+            if (paging && b == int'(qfi_place) - 2) begin
-+                chain_byte[b] = raised_byte[b];
++            // A container lies within the chain's first CHAIN_BYTES.
++            if (paging && b < CHAIN_BYTES && b == int'(qfi_place) - 2) begin
++                chain_byte[b] = raised_byte[b % CHAIN_BYTES];
 +            end
-+            if (paging && b == int'(split)) begin
++            if (paging && b < CHAIN_BYTES && b == int'(split)) begin
 +                chain_byte[b] = {ppi, 5'd0};
 +            end
          end

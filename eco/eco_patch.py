@@ -5,6 +5,7 @@ import argparse
 import fnmatch
 import gzip
 import hashlib
+import heapq
 import re
 import sys
 from collections import defaultdict
@@ -363,6 +364,167 @@ def compile_functions(library):
     return functions
 
 
+def cone_sources(simulator, net, memo):
+    """Source keys that a net depends on, through combinational gates."""
+    stack = [net]
+    while stack:
+        current = stack[-1]
+        if current in memo:
+            stack.pop()
+            continue
+        driver = simulator.drivers.get(current)
+        if driver is None:
+            memo[current] = frozenset()
+            stack.pop()
+            continue
+        inst, pin = driver
+        if inst == "port":
+            memo[current] = frozenset(["port:" + plain(pin)])
+            stack.pop()
+            continue
+        master = simulator.netlist.masters[inst]
+        if master.startswith("TIE"):
+            memo[current] = frozenset()
+            stack.pop()
+            continue
+        if master == "ASSIGN":
+            inputs = [simulator.netlist.pins[inst]["A"]]
+        else:
+            cell = simulator.library[master]
+            if cell.sequential or cell.outputs.get(pin) is None:
+                memo[current] = frozenset([simulator.source_key(inst, master, pin)])
+                stack.pop()
+                continue
+            inputs = [simulator.netlist.pins[inst].get(p) for p in cell.inputs]
+        inputs = [n for n in inputs if n is not None]
+        pending = [n for n in inputs if n not in memo]
+        if pending:
+            stack.extend(pending)
+            continue
+        memo[current] = frozenset().union(*(memo[n] for n in inputs))
+        stack.pop()
+    return memo[net]
+
+
+def substitute(base, new, library, old, fresh, changed):
+    if not changed:
+        return None
+    old_memo, new_memo = {}, {}
+    extra = set()
+    for inst, pin, old_inst, old_net, new_net in changed:
+        extra |= cone_sources(fresh, new_net, new_memo) - cone_sources(old, old_net, old_memo)
+    if len(extra) != 1:
+        return None
+    source = fresh.sources[next(iter(extra))]
+
+    def is_endpoint(inst):
+        cell = library[base.masters[inst]]
+        return cell.sequential or all(f is None for f in cell.outputs.values())
+
+    index = {net: position for position, net in enumerate(old.values)}
+    reach_memo = {}
+
+    def reach(inst):
+        if inst in reach_memo:
+            return reach_memo[inst]
+        found = set()
+        cell = library[base.masters[inst]]
+        for output_pin in cell.outputs:
+            net = base.pins[inst].get(output_pin)
+            for load, load_pin in old.loads.get(net, []):
+                if load == "port":
+                    found.add(("port", load_pin))
+                elif is_endpoint(load):
+                    found.add((load, load_pin))
+                else:
+                    found |= reach(load)
+        reach_memo[inst] = found
+        return found
+
+    targets = {(c[2], c[1]): fresh.value(c[4]) for c in changed}
+    candidates = []
+    stack = [c[3] for c in changed]
+    seen = set()
+    while stack and len(seen) < 20000:
+        net = stack.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        candidates.append(net)
+        driver = old.drivers.get(net)
+        if driver is None or driver[0] == "port":
+            continue
+        cell = library[base.masters[driver[0]]]
+        if cell.sequential or cell.outputs.get(driver[1]) is None:
+            continue
+        stack.extend(n for n in (base.pins[driver[0]].get(p) for p in cell.inputs) if n is not None)
+    best = None
+    for net in candidates:
+        loads = [(i, p) for i, p in old.loads.get(net, []) if i != "port" and not is_endpoint(i)]
+        loads += [(i, p) for i, p in old.loads.get(net, []) if i != "port" and is_endpoint(i) and (i, p) in targets]
+        chosen = [(i, p) for i, p in loads if (is_endpoint(i) and (i, p) in targets)
+                  or (not is_endpoint(i) and reach(i) and reach(i) <= set(targets))]
+        if not chosen:
+            continue
+        reached = set()
+        for i, p in chosen:
+            reached |= {(i, p)} if is_endpoint(i) else reach(i)
+        for master, operation in (("OR2x2_ASAP7_75t_R", np.bitwise_or), ("AND2x2_ASAP7_75t_R", np.bitwise_and)):
+            for other in (source, ~source):
+                value = operation(old.values[net], other)
+                if forward_matches(base, library, old, index, chosen, net, value, reached, targets, is_endpoint):
+                    if best is None or len(reached) > len(best[3]):
+                        best = (master, net, other, reached, chosen)
+        if best is not None and len(best[3]) == len(targets):
+            break
+    return best
+
+
+def forward_matches(base, library, old, index, chosen, net, value, reached, targets, is_endpoint):
+    overlay = {}
+    pin_values = {(i, p): value for i, p in chosen}
+
+    def order(inst):
+        return min(index.get(base.pins[inst].get(o), 0) for o in library[base.masters[inst]].outputs)
+
+    queue = [(order(i), i) for i in {i for i, p in chosen if not is_endpoint(i)}]
+    heapq.heapify(queue)
+    done = set()
+    while queue:
+        _, inst = heapq.heappop(queue)
+        if inst in done:
+            continue
+        done.add(inst)
+        cell = library[base.masters[inst]]
+        pins = {}
+        for input_pin in cell.inputs:
+            input_net = base.pins[inst].get(input_pin)
+            if (inst, input_pin) in pin_values:
+                pins[input_pin] = pin_values[(inst, input_pin)]
+            elif input_net in overlay:
+                pins[input_pin] = overlay[input_net]
+            elif input_net is not None:
+                pins[input_pin] = old.values[input_net]
+            else:
+                pins[input_pin] = np.zeros(WORDS, dtype=np.uint64)
+        for output_pin in cell.outputs:
+            output_net = base.pins[inst].get(output_pin)
+            if output_net is None:
+                continue
+            overlay[output_net] = evaluate(old.functions[(base.masters[inst], output_pin)], pins)
+            for load, _ in old.loads.get(output_net, []):
+                if load != "port" and not is_endpoint(load) and load not in done:
+                    heapq.heappush(queue, (order(load), load))
+    for inst, pin in reached:
+        if (inst, pin) in pin_values:
+            seen = pin_values[(inst, pin)]
+        else:
+            endpoint_net = base.pins[inst].get(pin)
+            seen = overlay.get(endpoint_net, old.values.get(endpoint_net))
+        if seen is None or seen.tobytes() != targets[(inst, pin)].tobytes():
+            return False
+    return True
+
 # Patch
 
 def main():
@@ -443,6 +605,12 @@ def main():
         if old.value(old_net).tobytes() != fresh.value(new_net).tobytes():
             changed.append((inst, pin, old_inst, old_net, new_net))
 
+    # A change that adds one register to the inputs of the changed registers
+    # is tried first as one gate on one existing net (such as a select that
+    # gains a term), so that the rest of the cone stays as routed.
+    changed_count = len(changed)
+    substitution = substitute(base, new, library, old, fresh, changed)
+
     # Build the changed cones, taking every net that already exists
     counter = 0
     made = {}
@@ -454,6 +622,19 @@ def main():
         nonlocal counter
         counter += 1
         return f"{args.prefix}{kind}{counter}"
+
+    def resolve_source(value):
+        key = value.tobytes()
+        if key in signature:
+            return signature[key]
+        cell = fresh_name("cell")
+        output = fresh_name("net")
+        new_cells.append((cell, "INVx1_ASAP7_75t_R"))
+        new_nets.append(output)
+        connections.append((cell, "A", signature[(~value).tobytes()]))
+        connections.append((cell, "Y", output))
+        signature[key] = output
+        return output
 
     def trusted(net, value):
         ones = int(np.unpackbits(value.view(np.uint8)).sum())
@@ -509,6 +690,16 @@ def main():
         return output
 
     rewires = []
+    if substitution:
+        master, net, other, covered, loads = substitution
+        cell = fresh_name("cell")
+        output = fresh_name("net")
+        new_cells.append((cell, master))
+        new_nets.append(output)
+        connections += [(cell, "A", net), (cell, "B", resolve_source(other)), (cell, "Y", output)]
+        for inst, pin in loads:
+            rewires.append((inst, pin, net, output))
+        changed = [c for c in changed if (c[2], c[1]) not in covered]
     for inst, pin, old_inst, old_net, new_net in changed:
         if inst == "port":
             raise SystemExit(f"eco_patch: output port {pin} changes, which this script does not patch")
@@ -582,7 +773,12 @@ def main():
 
     with open(args.report, "w") as out:
         out.write(f"endpoints compared {len(endpoints)}\n")
-        out.write(f"endpoints changed {len(changed)}\n")
+        out.write(f"endpoints changed {changed_count}\n")
+        if substitution:
+            master, net, _, covered, loads = substitution
+            out.write(f"endpoints taken by one {master} on net {net} ({len(loads)} pins) {len(covered)}\n")
+            for inst, pin in sorted(covered):
+                out.write(f"  changed {plain(inst)}/{pin}\n")
         for inst, pin, _, _, _ in changed:
             out.write(f"  changed {plain(inst)}/{pin}\n")
         out.write(f"registers without a match {len(unmatched)}\n")
@@ -596,7 +792,7 @@ def main():
             out.write(f"  removed {inst} {base.masters[inst]}\n")
         out.write(f"pins rewired {len(rewires)}\n")
         out.write(f"nets touched {len(touched)}\n")
-    print(f"eco_patch: {len(changed)} endpoints changed, {len(new_cells)} cells added, {len(removed)} removed")
+    print(f"eco_patch: {changed_count} endpoints changed, {len(new_cells)} cells added, {len(removed)} removed")
     if unmatched:
         print(f"eco_patch: {len(unmatched)} registers of the new netlist have no match in the database; "
               "new flops need a clock leaf and a scan chain, which this script does not give them")

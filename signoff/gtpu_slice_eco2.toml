@@ -121,13 +121,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 [frozen]
 start = "build/eco/eco2/base.def"
 keep = ["logic", "pins", "outline", "clock_tree", "placement"]
-except = ["u_xbar.g_slot*.udp_csum*", "remap10558", "_35449_", "_35448_", "_35455_", "_35452_",
-    "_35468_", "remap4076", "remap4075", "remap4074", "_35464_", "_35463_", "_35440_", "_35439_",
-    "_35438_", "remap10529", "_35441_", "remap10556", "remap10552", "remap10550", "remap4091",
-    "remap4093", "remap4085", "_35414_", "remap10424", "remap4089", "remap10554", "rebuffer1690",
-    "_35409_", "remap10517", "_35406_", "_35405_", "_35404_", "_35392_", "remap10516",
-    "remap10413", "remap10412", "_35385_", "_35380_", "_35368_", "_35367_"]
-reason = "the three slots of u_xbar.*.udp_csum take the new checksum select; the other names are the gates of the base that then drive nothing and are removed, as listed by the dry run on that base"
+except = ["u_xbar.g_slot*.udp_csum*"]
+reason = "the three slots of u_xbar.*.udp_csum take the new checksum select, an OR of x3_ipv6 and x3_spare that the ECO puts on the routed select net"
 
 [[goal]]
 figure = "cells_added"

@@ -10,7 +10,7 @@ ECO_PATCH_eco2 := eco/eco2_ipv4_udp_checksum.patch
 ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(addprefix $(KIT_LIB)/asap7sc7p5t_,$(addsuffix _$(vt)_SS_nldm_*.lib.gz,INVBUF SIMPLE AO OA)) \
     $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) $(SLICE_MACRO_LIBS)
 
-.PHONY: eco1 eco2 eco1-equiv eco2-equiv
+.PHONY: eco1 eco2 eco1-equiv eco2-equiv eco1-sim eco2-sim
 .PRECIOUS: $(ECO_DIR)/%/rtl.ok $(ECO_DIR)/%/1_synth.v $(ECO_DIR)/%/base.odb $(ECO_DIR)/%/base.def \
     $(ECO_DIR)/%/6_eco.odb $(ECO_DIR)/%/6_eco.def $(ECO_DIR)/%/6_eco.v
 eco1 eco2: %: $(ECO_DIR)/%/6_eco.gds $(ECO_DIR)/%/cells.txt
@@ -56,3 +56,9 @@ $(ECO_DIR)/%/cells.txt: $(ECO_DIR)/%/6_eco.def $(ECO_DIR)/%/base.def eco/eco_cou
 eco1-equiv eco2-equiv: %-equiv: $(ECO_DIR)/%/6_eco.v
 	$(EQUIVALENCE) gtpu_slice $< $(ECO_DIR)/$* $(ECO_DIR)/$*/equiv 1 $(ECO_DIR)/$*/synth_sources.txt \
 	    $(CELL_LIBS) $(SLICE_MACRO_LIBS) 2>&1 | tee $(ECO_DIR)/$*/logs/equiv.log
+
+# Directed cases of the revision, with the model's expected egress
+eco1-sim eco2-sim: %-sim: $(ECO_DIR)/%/rtl.ok
+	sed 's|^rtl/|$(ECO_DIR)/$*/rtl/|' tb/bench.f > $(ECO_DIR)/$*/bench.f
+	$(SIMULATE) -f $(ECO_DIR)/$*/bench.f --top gtpu_encap_tb -I tb +test=directed +directed=tests/cases/$*.memh \
+	    --seed 1 2>&1 | tee $(ECO_DIR)/$*/logs/sim.log

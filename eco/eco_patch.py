@@ -720,7 +720,7 @@ def main():
     removed = []
     touched = {net for _, _, net, _ in rewires} | {target for _, _, _, target in rewires}
     touched |= {net for _, _, net in connections}
-    queue = [net for net in {net for _, _, net, _ in rewires} if load_count[net] == 0]
+    queue = sorted(net for net in {net for _, _, net, _ in rewires} if load_count[net] == 0)
     removable = set()
     while queue:
         net = queue.pop()

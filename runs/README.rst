@@ -44,3 +44,12 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - 0 (router); no deck rule beyond stock
      - 4,903
+   * - `eco_dry_run <eco_dry_run.rst>`_
+     - ``gtpu_slice``
+     - both ECOs on the routed slice: 106 and 2 cells added, none moved
+     - +59
+     - 0
+     - -12 (FF)
+     - incremental, none over tracks
+     - 0
+     - see record

@@ -44,6 +44,15 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - 0 (router); no deck rule beyond stock
      - 4,903
+   * - `encap_first_route <encap_first_route.rst>`_
+     - ``gtpu_encap``
+     - GDS, extracted, routed slice views
+     - +9.8
+     - 0
+     - +10.1
+     - 0 (global route)
+     - 0 (router's check)
+     - 2,751
    * - `eco_dry_run <eco_dry_run.rst>`_
      - ``gtpu_slice``
      - both ECOs on the routed slice: 106 and 2 cells added, none moved

@@ -25,6 +25,11 @@ read_db $::env(RESULTS)/6_final.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/gtpu_encap_$corner_name.spef
 
+# The timer takes its wires from a second extraction for timing. Timed from
+# the first one, the clock latencies here came out a third short of those of
+# the flow and the sign-off.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
 # Constraints without the port drivers
 # write_timing_model would count the driving cell into every arc, so the
 # view is written from a copy of the SDC without it.

@@ -68,7 +68,7 @@
     ]
   },
   "goal": {
-    "figure": "eco_cells_added",
+    "figure": "cells_added",
     "claimed": null
   },
   "lineage": {

@@ -71,10 +71,12 @@ so did the second ECO's inverter (17.2 um), because the rows around them are
 full. Slack did not change in either
 ECO, so no repair was run.
 
-Each revision's RTL passed its directed cases in the simulator with the top
-testbench (``+test=directed +directed=tests/cases/eco1.memh``, and
-``eco2.memh``), and both patches together passed ``eco_both.memh``. The base
-RTL fails ``eco1.memh``, as it should.
+Each revision's RTL passed its directed cases with the top testbench
+(``make eco1-sim`` and ``eco2-sim``, which run
+``+test=directed +directed=tests/cases/eco1.memh`` or ``eco2.memh``), and
+both patches together passed ``eco_both.memh``. The base RTL fails
+``eco1.memh``, as it should. Sign-off's ``design`` and ``bench`` checks
+passed on both revisions' configurations, with the same directed runs.
 
 Equivalence
 -----------

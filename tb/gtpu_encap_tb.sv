@@ -572,6 +572,22 @@ module gtpu_encap_tb;
             end
         endtask
 
+        // Waits until every job offered so far has left, then for a short
+        // quiet spell
+        task wait_egress(int limit = 20000);
+            longint start;
+            bit waiting;
+            start = cycle;
+            do begin
+                @(posedge clk);
+                waiting = jobs_pending();
+                for (int s = 0; s < SLICES; s++)
+                    if (expect_queue[s].size() > 0)
+                        waiting = 1'b1;
+            end while (waiting && cycle - start <= limit);
+            wait_idle(40);
+        endtask
+
         task template_write(int s, int index, logic [511:0] value, int index_high = 0);
             version_t version;
             int position;
@@ -1059,6 +1075,23 @@ module gtpu_encap_tb;
             lowest = measured_efficiency();
         endtask
 
+        // Bursts that start on every slice in the same cycle, after a single
+        // packet on one slice has left that slice last in the bank's round
+        // robin. The last slice waits for the other three, so its lookups pile
+        // up behind its head, and each slice turns over four sessions of its
+        // own so that no two neighbours in that pile share an entry.
+        task hotbank_bursts();
+            for (int last = 0; last < SLICES; last++) begin
+                add_job(new_job(last, 4 * last, 1, 20, 20));
+                wait_egress();
+                for (int n = 0; n < 8; n++)
+                    for (int s = 0; s < SLICES; s++)
+                        add_job(new_job(s, 4 * s + 16 * (n % 4), 1, 20, 20));
+                wait_egress();
+            end
+            note("hotbank: bursts after a single packet on each slice checked");
+        endtask
+
         task test_hotbank();
             int packets;
             int shared_sessions[SLICES];
@@ -1070,7 +1103,8 @@ module gtpu_encap_tb;
             setup_templates(1);
             setup_chains(2);
             for (int s = 0; s < SLICES; s++) begin
-                session_write(4 * s, rng(), 0, 1'b1);
+                for (int k = 0; k < 4; k++)
+                    session_write(4 * s + 16 * k, rng(), 0, 1'b1);
                 shared_sessions[s] = 0;
                 distinct_sessions[s] = 4 * s;
             end
@@ -1080,6 +1114,7 @@ module gtpu_encap_tb;
             $display("FIGURE hotbank_shared_efficiency_pct %.2f", shared);
             hotbank_phase(distinct_sessions, packets, distinct);
             $display("FIGURE hotbank_distinct_efficiency_pct %.2f", distinct);
+            hotbank_bursts();
             check_counters("hotbank");
         endtask
 

@@ -110,7 +110,39 @@ shift mode::
 The shift constraints timed every scan port against ``clk``, while chain 19
 shifts on ``pclk``, whose registers are clocked about 150 ps earlier at FF.
 ``scan_in[19]`` and ``scan_out[19]`` now count from ``pclk`` as in the
-functional mode, with the same 4.5 ns, and that hold check has +123 ps in
-the flow. The exceptions item failed on three lines of the shift
+functional mode, with the same 4.5 ns. That hold check has +123 ps in the
+flow, and the whole sign-off that followed passed all 36 slack items. The exceptions item failed on three lines of the shift
 constraints only because that file was edited while the run read it, and
 the line numbers then pointed at other lines.
+
+Slice views
+-----------
+
+The slice's views were written from a plain extraction. Timed on it, the
+routed slice's registers see 134 to 198 ps of clock at SS, while an
+extraction for timing, which matches the sign-off, gives 224 to 295 ps, and
+the views' clock-tree arcs are short by about 90 ps. The top's own views had
+the same fault and are now timed on an extraction for timing. With slice
+views written that way, a trial run of the whole top flow balanced the
+top's registers near 560 ps at SS and routed with setup at -10.7 ps
+(TNS -83 ps). The worst paths were then the egress readys into the slices,
+about 5 um from their pins::
+
+    out3_ready -> u_slice3/out_ready   -28.3 ps at global route
+    out0_ready -> u_slice0/out_ready   -22.8 ps
+
+These paths spend nearly all their time inside the slice, so the figures
+above hold only for the slice views of this run.
+
+Not run or not passed
+---------------------
+
+Power and IR drop did not run, because the workload fails on the final
+netlist (no packet checked before the 600 us watchdog). The same tests fail
+on the synthesized netlist in the gate-level simulation, before any layout
+step, so the cause lies ahead of placement. Structure fails on five unread
+APB inputs (``apb_paddr[1:0]``, ``apb_pprot[2:0]``) and crossings on 89
+crossings that the sign-off configuration does not list yet. The level check
+needs a passing whole run of the slice on the same GDS and RTL, which does
+not exist yet.
+

@@ -137,6 +137,26 @@ above hold only for the slice views of this run.
 Not run or not passed
 ---------------------
 
+The whole sign-off passed lock, size, design, rtl, equiv, bench, coverage,
+placement, lvs, grid, routing, parasitics, electrical, slack, corners,
+clocks, constrained, exceptions and sdc. Its deck had checked 62 of the 405
+drawn windows when this record was written, and these found markers of
+rules beyond those of stock blocks, all in the spine and the foot near the
+banks and the notch (for example ``M4.W.5`` at 255.5, 217.3 um and
+``GCUT.AUX.1`` along the slices' east edge at x = 205.2 um):
+
+==============  =======
+Rule            Markers
+==============  =======
+V1.M2.EN.2      32
+M4.W.5          24
+GCUT.AUX.1      17
+M5.W.5          10
+M2.A.1          4
+M3.A.1          2
+M6.W.5          2
+==============  =======
+
 Power and IR drop did not run, because the workload fails on the final
 netlist (no packet checked before the 600 us watchdog). The same tests fail
 on the synthesized netlist in the gate-level simulation, before any layout

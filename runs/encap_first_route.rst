@@ -124,8 +124,8 @@ extraction for timing, which matches the sign-off, gives 224 to 295 ps, and
 the views' clock-tree arcs are short by about 90 ps. The top's own views had
 the same fault and are now timed on an extraction for timing. With slice
 views written that way, a trial run of the whole top flow balanced the
-top's registers near 560 ps at SS and routed with setup at -10.7 ps
-(TNS -83 ps). The worst paths were then the egress readys into the slices,
+top's registers near 560 ps at SS and ended with setup at -0.5 ps (TNS
+-1 ps) on the final extraction, after -28.3 ps at global route. The worst paths were then the egress readys into the slices,
 about 5 um from their pins::
 
     out3_ready -> u_slice3/out_ready   -28.3 ps at global route

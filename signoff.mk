@@ -2,13 +2,16 @@
 # the project's own checks. Each step runs even when an earlier one fails;
 # the summary at the end names the failures.
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff:
 	@status=0; results=""; \
 	for step in \
 	    "build:$(MAKE) all encap" \
-	    "slice sign-off:signoff run signoff/gtpu_slice.toml" \
-	    "top sign-off:signoff run signoff/gtpu_encap.toml" \
+	    "slice sign-off:signoff run signoff/gtpu_slice.toml $(SIGNOFF_FLAGS)" \
+	    "top sign-off:signoff run signoff/gtpu_encap.toml $(SIGNOFF_FLAGS)" \
 	    "slice targets:$(MAKE) ci-targets" \
 	    "top targets:$(MAKE) encap-targets" \
 	    "scan shift:$(MAKE) check-scan" \

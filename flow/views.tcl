@@ -28,6 +28,11 @@ read_db $::env(RESULTS)/6_final.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $views/gtpu_slice_$corner_name.spef
 
+# The timer takes its wires from a second extraction for timing. Timed from
+# the first one, the registers' clock latencies came out about 90 ps short of
+# the sign-off's, and the top balanced its tree to the short figure.
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
 # Constraints without the port driver
 # write_timing_model would count the clock port's driving cell into every arc
 # (about 25 ps), so the view is written from a copy of the SDC without it.

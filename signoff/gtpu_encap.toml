@@ -79,3 +79,41 @@ driver = "BUFx2_ASAP7_75t_R"
 [[mutants.keep]]
 module = "gtpu_apb"
 reason = "the simulator hangs the flattened but unmutated slave on its first access, which the same netlist with visible signals and the RTL do not"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.g_slice[*].u_slice_sync.meta", "u_reset.u_core_sync.meta"]
+modes = ["func"]
+reason = "rst_n is asynchronous at its pin and enters each clk domain only through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_apb_sync.meta"]
+modes = ["func"]
+reason = "presetn is asynchronous at its pin and enters the pclk domain only through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ack", "u_apb.ready_flag", "u_apb.request"]
+reason = "the four-phase request and acknowledge and the sweep-done flag are single levels that each side holds until the other has seen them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_write", "u_apb.held_address", "u_apb.held_write_data", "u_apb.held_strobe"]
+to = ["u_apb.access_write", "u_apb.access_address", "u_apb.access_write_data", "u_apb.access_strobe"]
+reason = "the command is held on the pclk side from before the request rises until the acknowledge has fallen, and the clk side takes it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.answer_data", "u_apb.answer_error"]
+to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
+reason = "the answer is held on the clk side from a cycle before the acknowledge rises until the next request, and the pclk side takes it on the synchronized acknowledge"
+
+# APB4 inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "registers take whole-word accesses, so the byte address bits below the word are ignored, and the protection attributes are ignored by the specification"

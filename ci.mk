@@ -1,6 +1,7 @@
-# Checks of every landing: model, bench, flow through global placement of the
-# slice, equivalence of that netlist, early sign-off of both levels, the
-# floorplan and scan targets, and the project's own check benches
+# Checks of every landing: model, bench with coverage and mutants, flow
+# through global placement of the slice, equivalence of that netlist, early
+# sign-off of both levels, the floorplan and scan targets, and the project's
+# own check benches
 
 CI := build/ci
 CHECK_BENCH_FILES := $(wildcard rtl/*.sv) $(wildcard macros/*.v) tb/models/ICGx1_ASAP7_75t_R.sv
@@ -15,7 +16,7 @@ ci-model:
 
 ci-function:
 	@mkdir -p $(CI)
-	signoff run signoff/gtpu_encap.toml --only lock,design,bench,mutants --out $(CI)/encap_function
+	signoff run signoff/gtpu_encap.toml --only lock,design,bench,coverage,mutants --out $(CI)/encap_function
 	signoff run signoff/gtpu_slice.toml --only lock,design --out $(CI)/slice_design
 
 ci-flow: flow-check

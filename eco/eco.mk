@@ -6,6 +6,10 @@ ECO_DIR := build/eco
 ECO_PATCH_eco1 := eco/eco1_ppi.patch
 ECO_PATCH_eco2 := eco/eco2_ipv4_udp_checksum.patch
 
+# Steps of make signoff for the two revisions
+SIGNOFF_ECO_STEPS = "first ECO:$(MAKE) eco1 eco1-equiv eco1-sim" "first ECO sign-off:signoff run signoff/gtpu_slice_eco1.toml" \
+    "second ECO:$(MAKE) eco2 eco2-equiv eco2-sim" "second ECO sign-off:signoff run signoff/gtpu_slice_eco2.toml"
+
 # The patch reads cell functions of every flavour the routed database may hold.
 ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(addprefix $(KIT_LIB)/asap7sc7p5t_,$(addsuffix _$(vt)_SS_nldm_*.lib.gz,INVBUF SIMPLE AO OA)) \
     $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) $(SLICE_MACRO_LIBS)

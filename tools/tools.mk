@@ -18,3 +18,6 @@ SIMULATE = poppy sim
 EQUIVALENCE = tools/equiv.sh
 
 TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+
+# The flow's steps that use the place-and-route tool's own commands
+export TOOL_HOOKS := $(CURDIR)/tools/hooks.tcl

@@ -1,0 +1,18 @@
+# Steps that use the place-and-route tool's own commands, under names that the
+# flow calls. A change of tool replaces these procs alone.
+
+# Timing repair on extracted wires, rerouting what it changes
+proc route_repair {setup_margin hold_margin extract_args route_args} {
+    repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args $extract_args -route_args $route_args
+}
+
+# Opens, shorts and dangling wires of the routed signal nets, as a count
+proc wiring_faults {} {
+    check_wiring
+}
+
+# Nets held to a range of routing layers
+proc keep_nets_on_layers {layers nets} {
+    set_net_routing -layers $layers $nets
+}

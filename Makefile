@@ -23,7 +23,7 @@ CELL_LIBS := $(foreach vt,RVT LVT,$(wildcard $(addprefix $(KIT_LIB)/asap7sc7p5t_
     $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib))
 SLICE_SDC := constraints/gtpu_slice.func.sdc
 SLICE_SHIFT_SDC := constraints/gtpu_slice.shift.sdc
-FLOW_COMMON := flow/checks.tcl flow/libraries.tcl flow/lefs.tcl
+FLOW_COMMON := flow/checks.tcl flow/libraries.tcl flow/lefs.tcl tools/hooks.tcl
 ROUTE_COMMON := flow/checks.tcl flow/corners.tcl flow/stage_reports.tcl
 
 slice-env = DESIGN=gtpu_slice RESULTS=$(CURDIR)/$(SLICE) SDC=$(CURDIR)/$(SLICE_SDC)
@@ -124,6 +124,7 @@ $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v &: $(SLICE)/hash/fi
 # The fakerams have no layout in the kit and stay empty cells, black boxes to
 # the decks.
 KIT := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 SLICE_GDS_LEFS := $(addprefix $(KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
     asap7sc7p5t_28_L_1x_220121a.lef fakeram7_64x256.lef fakeram_256x128.lef fakeregfile_64x64.lef)
 SLICE_CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds
@@ -170,6 +171,7 @@ clean-slice:
 
 # Top level
 include flow/encap.mk
+include eco/eco.mk
 include ci.mk
 -include scripts/checks.mk
 include signoff.mk

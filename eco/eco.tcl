@@ -1,5 +1,6 @@
 # Functional ECO on a copy of the routed slice
 
+source $::env(TOOL_HOOKS)
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/stage_reports.tcl
@@ -113,7 +114,7 @@ filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FI
 global_connect
 check_placement -verbose
 check_supplies
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "wiring faults: $faults"
 
 write_db $work/6_eco.odb

@@ -7,7 +7,7 @@ ENCAP_RTL := $(addprefix rtl/,gtpu_encap.sv gtpu_apb.sv gtpu_regs.sv gtpu_counte
 ENCAP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib
 ENCAP_SDC ?= constraints/gtpu_encap.func.sdc
 ENCAP_FLOW := flow/encap/setup.tcl flow/checks.tcl flow/libraries.tcl flow/lefs.tcl
-ENCAP_ROUTE_FLOW := flow/encap/corners.tcl flow/encap/clock_report.tcl flow/encap/ingress.tcl flow/checks.tcl
+ENCAP_ROUTE_FLOW := flow/encap/corners.tcl flow/encap/clock_report.tcl flow/encap/ingress.tcl flow/checks.tcl tools/hooks.tcl
 
 # Slice views, written where the sign-off configuration looks for them, from
 # the latest slice database that the top should see

@@ -1,5 +1,6 @@
 # Final database, DEF and netlist, then timing on extracted wires
 
+source $::env(TOOL_HOOKS)
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/stage_reports.tcl
@@ -12,7 +13,7 @@ check_placement -verbose
 check_macros
 check_supplies
 check_chains 4
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "wiring faults: $faults"
 drt::check_drc -output_file $reports/6_final_drc.rpt
 

@@ -1,5 +1,6 @@
 # Detailed route, antenna check and fill
 
+source $::env(TOOL_HOOKS)
 source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/corners.tcl
 set_thread_count $::env(THREADS)
@@ -21,9 +22,8 @@ detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer M2 -to
 # Repair on extracted wires
 # The routed tree and the SRAM clock pins shift hold by up to 30 ps against
 # the global-route estimate, most at the fakeram inputs at FF.
-repair_routed_timing -setup_margin 10 -hold_margin 15 \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M6]
+route_repair 10 15 [list -ext_model_file $platform/rcx_patterns.rules] \
+    [list -bottom_routing_layer M2 -top_routing_layer M6]
 
 # The kit's technology LEF has no antenna rules, so this only confirms that
 # nothing is found.

@@ -28,6 +28,28 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 8
+
+# Port buffers
+# Setup repair can take out an input's port buffer when it rebuffers a wide
+# fanout (out_ready), and the sign-off wants a buffer at every port that
+# switches. An input left without one gets it back here, and every port
+# buffer is then kept through the repair on extracted wires.
+foreach port [get_ports -filter "direction == input"] {
+    set name [get_full_name $port]
+    if {$name eq "clk"} continue
+    set net [get_nets -of_objects $port]
+    if {$net eq ""} continue
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [get_property [get_cells -of_objects $loads] ref_name]]} {
+        set_dont_touch [get_cells -of_objects $loads]
+        continue
+    }
+    set buffer [insert_buffer -net [get_full_name $net] -buffer_cell BUFx4_ASAP7_75t_R \
+        -buffer_name port_buffer -net_name port_net]
+    set_dont_touch $buffer
+    puts "port buffer put back on $name, which drove [llength $loads] pins"
+}
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_repair.rpt

@@ -1,5 +1,6 @@
 # Final database, DEF and netlist of the top, then timing on extracted wires
 
+source $::env(TOOL_HOOKS)
 source $::env(FLOW_DIR)/encap/corners.tcl
 source $::env(FLOW_DIR)/encap/chains.tcl
 source $::env(FLOW_DIR)/encap/clock_report.tcl
@@ -11,7 +12,7 @@ check_placement -verbose
 check_macros
 check_supplies
 check_top_chains
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "wiring faults: $faults"
 drt::check_drc -output_file $reports/6_final_drc.rpt
 

@@ -31,4 +31,4 @@ foreach slice {u_slice2 u_slice3} {
 set names [dict keys $ingress_nets]
 set nets [get_nets [lmap name $names { string map {[ \\[ ] \\]} $name }]]
 puts "ingress nets of slices 2 and 3: [llength $names], found [llength $nets]"
-set_net_routing -layers M6-M7 $nets
+keep_nets_on_layers M6-M7 $nets

@@ -1,5 +1,6 @@
 # Detailed route of the top to M7, repair on extracted wires, fill
 
+source $::env(TOOL_HOOKS)
 source $::env(FLOW_DIR)/encap/corners.tcl
 read_db $::env(RESULTS)/6_grt.odb
 source $platform/setRC.tcl
@@ -19,9 +20,8 @@ file mkdir $reports
 detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # Repair on extracted wires
-repair_routed_timing -setup_margin 5 -hold_margin 10 \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+route_repair 5 10 [list -ext_model_file $platform/rcx_patterns.rules] \
+    [list -bottom_routing_layer M2 -top_routing_layer M7]
 
 # The kit's technology LEF has no antenna rules, so this only confirms that
 # nothing is found.

@@ -1,5 +1,6 @@
 # Global route of the top to M7, with repair on the routed estimates
 
+source $::env(TOOL_HOOKS)
 source $::env(FLOW_DIR)/encap/corners.tcl
 source $::env(FLOW_DIR)/encap/clock_report.tcl
 read_db $::env(RESULTS)/5_cts.odb

@@ -175,3 +175,4 @@ include eco/eco.mk
 include ci.mk
 -include scripts/checks.mk
 include signoff.mk
+include scripts/gatesim.mk

@@ -238,7 +238,23 @@ Both late changes are planned into the base, because each may add at most
 base never reads, and putting it back would cost about 100 cells. The
 descriptor's PPP and PPI are therefore carried in the descriptor queue and
 down the pipeline to ``u_ext``, ``u_fixup`` and ``u_xbar``, and the
-template's spare flag to ``u_fixup``, with keep attributes in the RTL and
-don't-touch in the flow. Spare cells are spread through ``u_ext``,
-``u_xbar`` and ``u_fixup``. Each change is kept as an RTL patch in
-``eco/`` with a script that applies it to the routed database.
+template's spare flag to ``u_fixup``, with keep attributes in the RTL and a
+register policy in synthesis that keeps them.
+
+Carrying the bits was not enough for the first change. A patch of it on the
+routed slice had to rebuild every adder behind ``C`` and the 4-byte move of
+the chain's second segment, 542 cells in all. The base therefore also
+carries the structure of that change: a kept register ``u_ext.paging``,
+loaded with zero in the base, steers the second segment's move behind a
+4-byte gap of zeros, the extra 4 in ``C`` and every length, and the paging
+term in spare bits of two carry-save rows of the UDP checksum (0x0100 above
+the next-type octet, 0x8000 and ``PPI<<5`` around the QFI/RQI octet). The
+first change then only loads ``paging`` from PPP and the container flag,
+raises the container's length octet and writes the PPI octet. The second
+change ORs the spare flag into the select of the computed checksum.
+
+No spare cells are placed. The slice starts at 46% and ends near 50% after
+routing, so the changes' few gates find free sites beside their logic. Each
+change is kept as an RTL patch in ``eco/`` with a script that applies it to
+the routed database. The dry runs on the routed slice added 106 and 2 cells
+and moved none.

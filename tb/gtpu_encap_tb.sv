@@ -116,9 +116,21 @@ module gtpu_encap_tb;
     int       template_epoch = 0;
 
     // APB master
+    // The class tasks set the next pin values and trigger apb_drive, and only
+    // the apb_pins process writes the pins. Verilator never re-evaluates a
+    // netlist gate whose inputs are written from a class alone, so with the
+    // pins driven from the class the first access hangs on a netlist.
 
-    bit apb_busy = 1'b0;
-    realtime apb_last_end = -1.0;
+    bit          apb_busy = 1'b0;
+    realtime     apb_last_end = -1.0;
+    event        apb_drive;
+    logic        apb_next_psel = 1'b0;
+    logic        apb_next_penable = 1'b0;
+    logic        apb_next_pwrite = 1'b0;
+    logic [11:0] apb_next_paddr = 12'd0;
+    logic [31:0] apb_next_pwdata = 32'd0;
+    logic [3:0]  apb_next_pstrb = 4'd0;
+    logic [2:0]  apb_next_pprot = 3'd0;
 
     // Ingress enable and the reset windows
 
@@ -253,18 +265,20 @@ module gtpu_encap_tb;
             // with no idle cycle between them
             if (!now && !($realtime == apb_last_end && rng_chance(50)))
                 @(posedge pclk);
-            apb_pprot <= 3'(rng());
-            apb_psel <= 1'b1;
-            apb_penable <= 1'b0;
-            apb_pwrite <= write;
-            apb_paddr <= address;
-            apb_pwdata <= write ? wdata : 32'd0;
-            apb_pstrb <= write ? strobe : 4'd0;
+            apb_next_pprot = 3'(rng());
+            apb_next_psel = 1'b1;
+            apb_next_penable = 1'b0;
+            apb_next_pwrite = write;
+            apb_next_paddr = address;
+            apb_next_pwdata = write ? wdata : 32'd0;
+            apb_next_pstrb = write ? strobe : 4'd0;
+            -> apb_drive;
             @(posedge pclk);
             if (presetn !== 1'b1) begin
                 aborted = 1'b1;
             end else begin
-                apb_penable <= 1'b1;
+                apb_next_penable = 1'b1;
+                -> apb_drive;
                 waited = 0;
                 forever begin
                     @(posedge pclk);
@@ -289,8 +303,9 @@ module gtpu_encap_tb;
                     end
                 end
             end
-            apb_psel <= 1'b0;
-            apb_penable <= 1'b0;
+            apb_next_psel = 1'b0;
+            apb_next_penable = 1'b0;
+            -> apb_drive;
             apb_last_end = $realtime;
             apb_busy = 1'b0;
         endtask
@@ -1744,6 +1759,18 @@ module gtpu_encap_tb;
             pkt_empty[s] = '0;
             out_ready[s] = 1'b0;
         end
+    end
+
+    // APB pins
+
+    always @(apb_drive) begin : apb_pins
+        apb_psel <= apb_next_psel;
+        apb_penable <= apb_next_penable;
+        apb_pwrite <= apb_next_pwrite;
+        apb_paddr <= apb_next_paddr;
+        apb_pwdata <= apb_next_pwdata;
+        apb_pstrb <= apb_next_pstrb;
+        apb_pprot <= apb_next_pprot;
     end
 
     // Design under test

@@ -73,13 +73,6 @@ driver = "BUFx2_ASAP7_75t_R"
 name = "scan_en"
 driver = "BUFx2_ASAP7_75t_R"
 
-# Flattened as the mutant runs read it, the unmutated APB slave hangs its
-# first access in the simulator, while the same netlist with every signal kept
-# visible, and the RTL itself, pass. Its logic is left to the bench's APB runs.
-[[mutants.keep]]
-module = "gtpu_apb"
-reason = "the simulator hangs the flattened but unmutated slave on its first access, which the same netlist with visible signals and the RTL do not"
-
 # Clock-domain crossings
 [[crossing]]
 scheme = "reset"

@@ -17,7 +17,7 @@ SIMULATE = poppy sim
 # Equivalence: TOP, netlist, synthesis folder, work folder, scan (0 or 1), file list, Liberty
 EQUIVALENCE = tools/equiv.sh
 
-TOOL_VERSIONS = gatesyn --version; laypnr --version; poppy --version; eqcheck --version
+TOOL_VERSIONS = gatesyn --version && laypnr --version && poppy --version && eqcheck --version
 
 # The flow's steps that use the place-and-route tool's own commands
 export TOOL_HOOKS := $(CURDIR)/tools/hooks.tcl

@@ -17,7 +17,7 @@ ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(addprefix $(KIT_LIB)/asap7
 .PHONY: eco1 eco2 eco1-equiv eco2-equiv eco1-sim eco2-sim
 .PRECIOUS: $(ECO_DIR)/%/rtl.ok $(ECO_DIR)/%/1_synth.v $(ECO_DIR)/%/base.odb $(ECO_DIR)/%/base.def \
     $(ECO_DIR)/%/6_eco.odb $(ECO_DIR)/%/6_eco.def $(ECO_DIR)/%/6_eco.v
-eco1 eco2: %: $(ECO_DIR)/%/6_eco.gds $(ECO_DIR)/%/cells.txt
+eco1 eco2: %: $(ECO_DIR)/%/6_eco.gds $(ECO_DIR)/%/cells.txt $(ECO_DIR)/%/frozen.toml
 
 # Changed RTL
 $(ECO_DIR)/%/rtl.ok: $$(ECO_PATCH_$$*) $(SLICE_RTL)
@@ -55,6 +55,10 @@ $(ECO_DIR)/%/6_eco.gds: $(ECO_DIR)/%/6_eco.def
 $(ECO_DIR)/%/cells.txt: $(ECO_DIR)/%/6_eco.def $(ECO_DIR)/%/base.def eco/eco_count.py
 	status=0; python3 eco/eco_count.py $(@D)/base.def $< > $@.part || status=$$?; \
 	    grep '^FIGURE' $@.part; mv $@.part $@; exit $$status
+
+# Frozen table of the revision's sign-off, from the patch report of this run
+$(ECO_DIR)/%/frozen.toml: $(ECO_DIR)/%/6_eco.def eco/frozen_except.py
+	python3 eco/frozen_except.py $(@D)/patch.rpt $(@D)/base.def $@
 
 # The ECO netlist against its patched RTL, with scan held off
 eco1-equiv eco2-equiv: %-equiv: $(ECO_DIR)/%/6_eco.v

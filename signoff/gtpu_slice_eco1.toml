@@ -1,4 +1,6 @@
-include = "signoff/gtpu_slice.limits.toml"
+# The [frozen] table is written by the ECO run from its patch report, since
+# the gates that it removes depend on the base database.
+include = ["signoff/gtpu_slice.limits.toml", "build/eco/eco1/frozen.toml"]
 design = "designs/gtpu_slice_eco1.json"
 
 # Revision with the first ECO (PPI octet), made by `make eco1` on the routed slice
@@ -117,16 +119,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# The ECO starts from the base's routed DEF, copied before the change.
-[frozen]
-start = "build/eco/eco1/base.def"
-keep = ["logic", "pins", "outline", "clock_tree", "placement"]
-except = ["u_ext.paging", "u_ext.x3_chain*", "_35839_", "_35882_", "_35956_", "_35955_", "_35849_",
-    "_35880_", "_35838_", "hold12538", "_35807_", "_35885_", "hold9422", "_35803_", "_35843_",
-    "_35953_", "hold12413", "_35802_", "_35840_", "_35848_", "_35808_", "_35804_",
-    "u_ext.paging$_DFF_P__3410", "_35850_", "_35841_", "_35805_", "_35844_", "_35881_", "_35903_",
-    "_35847_", "_35950_", "_35878_", "_35842_"]
-reason = "u_ext.paging and the length and PPI octets of u_ext.x3_chain take new logic; the other names are the gates of the base that then drive nothing and are removed, as listed by the dry run on that base"
 
 [[goal]]
 figure = "cells_added"

@@ -1,4 +1,6 @@
-include = "signoff/gtpu_slice.limits.toml"
+# The [frozen] table is written by the ECO run from its patch report, since
+# the gates that it removes depend on the base database.
+include = ["signoff/gtpu_slice.limits.toml", "build/eco/eco2/frozen.toml"]
 design = "designs/gtpu_slice_eco2.json"
 
 # Revision with the second ECO (computed IPv4 UDP checksum), made by `make eco2` on the routed slice
@@ -117,12 +119,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# The ECO starts from the base's routed DEF, copied before the change.
-[frozen]
-start = "build/eco/eco2/base.def"
-keep = ["logic", "pins", "outline", "clock_tree", "placement"]
-except = ["u_xbar.g_slot*.udp_csum*"]
-reason = "the three slots of u_xbar.*.udp_csum take the new checksum select, an OR of x3_ipv6 and x3_spare that the ECO puts on the routed select net"
 
 [[goal]]
 figure = "cells_added"

@@ -110,3 +110,7 @@ reason = "the answer is held on the clk side from a cycle before the acknowledge
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
 reason = "registers take whole-word accesses, so the byte address bits below the word are ignored, and the protection attributes are ignored by the specification"
+
+# The workload runs pclk at the 10 ns that the functional mode signs off.
+[power]
+workload = "test=workload +pclk_ns=10"

@@ -159,3 +159,10 @@ $(ENCAP)/views/encap_views.ok: $(ENCAP)/hash/encap_views.sha
 
 clean-encap:
 	rm -rf $(ENCAP)
+
+# The small picture of the routed top that the README shows, written here
+# from the final DEF and committed with this rule as its generator
+readme-picture: $(ENCAP)/6_final.def
+	mkdir -p doc/images
+	DEF=$(CURDIR)/$< IMAGE=$(CURDIR)/doc/images/layout.png VIEWS=$(CURDIR)/$(SLICE_VIEWS) WIDTH=640 \
+	    $(ENCAP_DRAW) flow/encap/picture.tcl

@@ -73,12 +73,12 @@ check-clocks:
 # u_slice3. Without SPEF files the parasitics are estimated from each level's
 # placement and the clocks stay ideal.
 FLAT_DIR := $(OWN_CHECKS)/flat
-FLAT_TOP_DB ?= build/gtpu_encap/4_place.odb
-FLAT_SLICE_DB ?= build/gtpu_slice/4_place.odb
+FLAT_TOP_DB ?= build/gtpu_encap/6_final.odb
+FLAT_SLICE_DB ?= build/gtpu_slice/6_final.odb
 FLAT_TOP_NETLIST ?= $(FLAT_DIR)/gtpu_encap.v
 FLAT_SLICE_NETLIST ?= $(FLAT_DIR)/gtpu_slice.v
-FLAT_TOP_SPEF ?=
-FLAT_SLICE_SPEF ?=
+FLAT_TOP_SPEF ?= build/gtpu_encap/views/gtpu_encap_ss.spef
+FLAT_SLICE_SPEF ?= build/gtpu_slice/views/gtpu_slice_ss.spef
 FLAT_SDC ?= constraints/gtpu_encap.func.sdc
 
 ifeq ($(FLAT_TOP_SPEF)$(FLAT_SLICE_SPEF),)

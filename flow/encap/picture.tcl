@@ -11,7 +11,7 @@ read_lef $::env(VIEWS)/gtpu_slice.lef
 read_def $::env(DEF)
 
 # Cells, macros and pins, without the grid that would hide them
-save_image -width 3200 \
+save_image -width [expr {[info exists ::env(WIDTH)] ? $::env(WIDTH) : 3200}] \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Instances/Physical/* false} \
     $::env(IMAGE)

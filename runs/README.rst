@@ -62,3 +62,21 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - incremental, none over tracks
      - 0
      - see record
+   * - `release_signoff <release_signoff.rst>`_
+     - ``gtpu_slice``
+     - whole sign-off, clean checkout, SIGNOFF PASS
+     - +11.2
+     - 0
+     - +14.9 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 4,908
+   * - `release_signoff <release_signoff.rst>`_
+     - ``gtpu_encap``
+     - whole sign-off, clean checkout, FAIL (setup, IR drop)
+     - -54.4
+     - -455
+     - +11.2 (FF)
+     - routed
+     - 0 beyond stock rules
+     - see record

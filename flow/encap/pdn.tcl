@@ -12,7 +12,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M5 and M7 offsets put one strap pair of each inside the output buffer
 # column on the west edge, which the slices cut off from the rest of the grid
 # on M5 and M6.
-define_pdn_grid -name top -voltage_domains CORE
+# The block's supply pins are its M7 straps, where the chip's grid lands and
+# where the sign-off feeds its drop analysis.
+define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5

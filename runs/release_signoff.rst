@@ -102,3 +102,28 @@ their directed cases, and the sign-off's ``frozen``, ``equiv``, ``rtl``,
 ``design`` and ``bench`` checks passed on both revisions once the frozen
 table was written from each run's own patch report (it had named hold
 buffers of an older base). Neither revision has had a whole sign-off.
+
+Grid fix after the release run
+------------------------------
+
+The drop analysis feeds a block over its supply pins on their highest
+layer. The top's grid had made no pins of its M7 straps, so the analysis
+fed it over 122 M6 shapes, and a slice's current had to reach them across
+the L. Commit ``15f95a3`` makes the M7 straps the block's pins. The top
+was rebuilt from the grid stage on the release build (7 minutes) and
+``--only grid,ir,power,routing,lvs`` was run on it:
+
+===========  =============  ==============
+Check        Release run    After the fix
+===========  =============  ==============
+IR, VDD      289.16%        2.40%
+IR, VSS      277.31%        2.11%
+grid         pass           pass
+LVS          pass           pass
+power        221.4 mW       pass
+===========  =============  ==============
+
+The drop still exceeds the top's 1.0%. Its worst point is where slice 0's
+48.8 mW enters the top's grid, whose M7 straps stand 21.6 um apart, so the
+next step is a denser M7 mesh over the slices. The rebuilt top's timing was
+not checked in this run; the timing figures above are the release run's.

@@ -34,7 +34,7 @@ the row names another run. Records are in `runs/`.
 | Channels between slices | 12 um | | 5.94, 6.48, 5.94 um |
 | Outline | L around the north-east notch | 200.448 x 104.22 um | 451.0 x 435.24 um box, L of 147,223 um2 |
 | Routing layers | M6 slice, M7 top | M6 | M7 |
-| Static IR drop (TT, workload) | 2.0% slice, 1.0% top | 0.56% | **289% on VDD, 277% on VSS** (open) |
+| Static IR drop (TT, workload) | 2.0% slice, 1.0% top | 0.56% | **2.40% on VDD, 2.11% on VSS** (open; after the grid fix of `15f95a3`) |
 | Session lookup, request to context | 10 cycles | | 6 cycles (`make check-latency`) |
 | Egress efficiency, sustained workload | 99% | | 100.00% (bench `workload`) |
 | Cells after synthesis | 52,000 and 32,000 (ceilings) | 22,287 | 10,552 own |
@@ -108,10 +108,14 @@ Each open item stands in `signoff/pending` with its figure. In short:
   registers, and the egress budget counts from the top's mean. The top's
   tree must be balanced to the slices' register latency from their
   corrected timing views; the release run did not do that yet.
-- **Top IR drop, 289% on VDD and 277% on VSS** at slice 0, against 1.0%.
-  Each slice's current enters the top's grid at one point, and the figure
-  says that the path from there to the top's supply pins is far too thin.
-  It has not been traced yet.
+- **Top IR drop, 2.40% on VDD and 2.11% on VSS** at slice 0, against 1.0%.
+  The release run read 289% because the top was fed over its M6 pin shapes;
+  with the M7 straps made the block's supply pins (commit `15f95a3`) a
+  rebuild of the top read 2.40%. Each slice's
+  current enters the top's grid at one point and crosses M7 straps 21.6 um
+  apart, so the top needs a denser M7 mesh over the slices. That rebuild
+  was checked for grid, power, LVS and IR drop only; the top's timing
+  figures above are the release run's.
 - **Flat timing** (`make check-flat`, the project's own check) reads far
   worse than either level's sign-off, by hundreds of picoseconds; its cause
   is not found, and the check's own set-up of the hierarchy is as much in

@@ -109,3 +109,9 @@ load_ff = 5
 [[goal]]
 figure = "bench_egress_efficiency_pct"
 min = 99.0
+
+# The L around the north-east notch, fixed at RTL freeze. The figure counts the
+# L's box of 451.0 x 435.24 um; the L itself is 147,223 um2.
+[[goal]]
+figure = "die_area_um2"
+max = 196300

@@ -33,3 +33,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline from 46% utilization at the start of placement, 200.448 x 104.22 um,
+# fixed at RTL freeze; late changes keep it.
+[[goal]]
+figure = "die_area_um2"
+max = 20900

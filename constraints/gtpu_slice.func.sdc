@@ -41,9 +41,9 @@ set_output_delay {*}$clk_mean -min 0 $ingress_outputs
 # Egress, through the top's west buffer column
 set egress_outputs [get_ports {out_valid out_data[*] out_start out_end out_empty[*]}]
 set egress_inputs [get_ports out_ready]
-set_output_delay {*}$clk_mean -max 480 $egress_outputs
+set_output_delay {*}$clk_mean -max 520 $egress_outputs
 set_output_delay {*}$clk_mean -min 0 $egress_outputs
-set_input_delay {*}$clk_mean -max 480 $egress_inputs
+set_input_delay {*}$clk_mean -max 520 $egress_inputs
 set_input_delay {*}$clk_mean -min 0 $egress_inputs
 
 # Lookup, to and from the registers at the banks' corner

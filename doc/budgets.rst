@@ -7,8 +7,9 @@ the top's port budgets and from the wires that the floorplan puts between
 the top's ports or registers and the slice's pins. The slice's constraints
 (``constraints/gtpu_slice.func.sdc``) carry the results. Like the top's,
 the slice's delays count from the mean clock arrival at its registers, so
-clock insertion cancels and only the spread of the port registers around
-that mean (30 ps at most) has to fit in the margins.
+clock insertion cancels but for its derate (see below), and the spread of
+the port registers around that mean (30 ps at most) has to fit in the
+margins.
 
 Figures used
 ------------
@@ -58,16 +59,16 @@ period less that delay and the 27 ps of setup uncertainty.
      - 357 ps
    * - ``out_*``
      - out
-     - 445 outside, 25 buffer, 3 wire
-     - 473 ps
-     - 480 ps
-     - 382 ps
+     - 445 outside, 25 buffer, 3 wire, 40 clock
+     - 513 ps
+     - 520 ps
+     - 342 ps
    * - ``out_ready``
      - in
      - the same
-     - 473 ps
-     - 480 ps
-     - 382 ps
+     - 513 ps
+     - 520 ps
+     - 342 ps
    * - ``lkup_rsp_*``, ``lkup_credit``
      - in
      - 90 register, 93 wire
@@ -98,6 +99,16 @@ period less that delay and the 27 ps of setup uncertainty.
      - none
      - 250 ps
      - 612 ps
+
+The egress share of 40 ps for the clock comes from how port paths are
+timed. A port delay counts from one register near the mean, taken with the
+late derate, and the capturing register is taken with the early derate,
+with no credit for the clock path they share. Each level therefore pays 5%
+of its register latency on both sides. The slice's own timing pays this on
+its 305 ps at SS, but at the top the slices' registers sit behind about
+550 ps of clock, since the top's registers are balanced to them, and the
+egress readys then missed by 54 ps in the first sign-off of the top. The
+egress has no top wire to shorten, so the slice takes the extra 40 ps.
 
 The ingress has no margin of its own. The top's 355 ps outside is fixed by
 the specification and the spine route is set by the L, so the slice must

@@ -33,7 +33,9 @@ repair_timing -hold -hold_margin 8
 # Setup repair can take out an input's port buffer when it rebuffers a wide
 # fanout (out_ready), and the sign-off wants a buffer at every port that
 # switches. An input left without one gets it back here, and every port
-# buffer is then kept through the repair on extracted wires.
+# buffer is then kept through the repair on extracted wires. The one put back
+# is an LVT BUFx6f, since the RVT BUFx4 first used here took 54 ps of the
+# egress ready's budget at SS.
 foreach port [get_ports -filter "direction == input"] {
     set name [get_full_name $port]
     if {$name eq "clk"} continue
@@ -45,7 +47,7 @@ foreach port [get_ports -filter "direction == input"] {
         set_dont_touch [get_cells -of_objects $loads]
         continue
     }
-    set buffer [insert_buffer -net [get_full_name $net] -buffer_cell BUFx4_ASAP7_75t_R \
+    set buffer [insert_buffer -net [get_full_name $net] -buffer_cell BUFx6f_ASAP7_75t_L \
         -buffer_name port_buffer -net_name port_net]
     set_dont_touch $buffer
     puts "port buffer put back on $name, which drove [llength $loads] pins"

@@ -50,8 +50,8 @@ load_ff = 5
 [[timing.port]]
 name = "out_*"
 modes = ["func"]
-input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.48]
+input_ns = [0.0, 0.52]
+output_ns = [0.0, 0.52]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

@@ -16,3 +16,8 @@ proc wiring_faults {} {
 proc keep_nets_on_layers {layers nets} {
     set_net_routing -layers $layers $nets
 }
+
+# Extracted wires that the timer takes at once
+proc extract_for_timing {rules} {
+    extract_parasitics -for_timing -ext_model_file $rules
+}

@@ -81,7 +81,7 @@ $(SLICE)/hash/route.sha: flow/route_detail.tcl $(ROUTE_COMMON) $(SLICE_SDC) $(SL
 $(SLICE)/hash/final.sha: flow/final.tcl $(ROUTE_COMMON) $(SLICE_SDC) $(SLICE)/6_route.odb
 $(SLICE)/hash/gds.sha: $(SLICE)/6_final.def
 $(SLICE)/hash/route_picture.sha: flow/picture.tcl $(SLICE)/6_final.def
-$(SLICE)/hash/slice_views.sha: flow/views.tcl flow/checks.tcl $(SLICE_SDC) $(SLICE)/6_final.odb
+$(SLICE)/hash/slice_views.sha: flow/views.tcl flow/checks.tcl tools/hooks.tcl $(SLICE_SDC) $(SLICE)/6_final.odb
 $(SLICE)/hash/shift_mode.sha: flow/check_mode.tcl $(FLOW_COMMON) $(SLICE_SHIFT_SDC) $(SLICE)/4_stitch.odb
 
 $(SLICE)/1_synth.v: $(SLICE)/hash/synth.sha

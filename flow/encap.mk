@@ -67,7 +67,7 @@ $(ENCAP)/hash/route.sha: flow/encap/route_detail.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP
 $(ENCAP)/hash/final.sha: flow/encap/final.tcl flow/encap/chains.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP_SDC) $(ENCAP)/6_route.odb
 $(ENCAP)/hash/gds.sha: flow/encap/stream.py $(ENCAP)/6_final.def $(SLICE)/6_final.gds
 $(ENCAP)/hash/route_picture.sha: flow/encap/picture.tcl $(ENCAP)/6_final.def
-$(ENCAP)/hash/encap_views.sha: flow/encap/views.tcl flow/encap/corners.tcl $(ENCAP_SDC) $(SLICE_VIEW_FILES) \
+$(ENCAP)/hash/encap_views.sha: flow/encap/views.tcl flow/encap/corners.tcl tools/hooks.tcl $(ENCAP_SDC) $(SLICE_VIEW_FILES) \
     $(ENCAP)/6_final.odb
 
 # The slices stay black boxes: their ports come from the slice RTL, their

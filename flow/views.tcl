@@ -2,6 +2,7 @@
 # Liberty and SPEF
 
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(TOOL_HOOKS)
 set_thread_count $::env(THREADS)
 
 set corner $::env(CORNER)
@@ -31,7 +32,7 @@ write_spef $views/gtpu_slice_$corner_name.spef
 # The timer takes its wires from a second extraction for timing. Timed from
 # the first one, the registers' clock latencies came out about 90 ps short of
 # the sign-off's, and the top balanced its tree to the short figure.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 
 # Constraints without the port driver
 # write_timing_model would count the clock port's driving cell into every arc

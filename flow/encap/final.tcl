@@ -23,7 +23,7 @@ write_def $::env(RESULTS)/6_final.def
 write_verilog -remove_cells {TAPCELL* FILLER*} $::env(RESULTS)/6_final.v
 
 # Timing on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -2,6 +2,7 @@
 # and the abstract with the slow corner
 
 source $::env(FLOW_DIR)/checks.tcl
+source $::env(TOOL_HOOKS)
 set_thread_count $::env(THREADS)
 
 set corner $::env(CORNER)
@@ -28,7 +29,7 @@ write_spef $out/gtpu_encap_$corner_name.spef
 # The timer takes its wires from a second extraction for timing. Timed from
 # the first one, the clock latencies here came out a third short of those of
 # the flow and the sign-off.
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 
 # Constraints without the port drivers
 # write_timing_model would count the driving cell into every arc, so the

@@ -35,6 +35,10 @@ puts "constraints $::env(SDC)"
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
     puts "parasitics $::env(SPEF)"
+} elseif {[string match *6_* [file tail $::env(DB)]]} {
+    source $::env(TOOL_HOOKS)
+    extract_for_timing $platform/rcx_patterns.rules
+    puts "parasitics extracted from the routed database"
 } else {
     estimate_parasitics -placement
     puts "parasitics estimated from placement"
@@ -125,6 +129,7 @@ foreach clock [all_clocks] {
     }
     figure ${name}_port_registers [llength $port_arrivals]
     figure ${name}_port_spread [format %.1f $spread]
+    if {$name eq "clk"} { set clk_port_arrivals $port_arrivals }
 
     # The limit holds the functional clock, on which every data port runs.
     if {$name eq "clk" && $spread > $spread_limit} {
@@ -132,39 +137,69 @@ foreach clock [all_clocks] {
     }
 }
 
-# Slices at the top
-# Each slice's port registers are its clock pin's arrival plus its own
-# insertion. The slices are identical, so the four-slice spread around the
-# common mean is at most the pins' spread plus one slice's own spread.
+# Port registers against the clock pin
+# The slice's port registers as counted from its own clock pin, so that the
+# top can place them behind each slice's pin arrival.
+if {$level eq "gtpu_slice" && [info exists clk_port_arrivals] && [llength $clk_port_arrivals]} {
+    set root_pins [get_pins -of_objects [get_nets -of_objects [get_ports clk]] -filter "direction == input"]
+    set root [get_property [lindex $root_pins 0] arrival_max_rise]
+    set relative [lmap arrival $clk_port_arrivals { expr {$arrival - $root} }]
+    figure clk_pin_port_count [llength $relative]
+    figure clk_pin_port_mean [format %.2f [mean $relative]]
+    figure clk_pin_port_min [format %.2f [tcl::mathfunc::min {*}$relative]]
+    figure clk_pin_port_max [format %.2f [tcl::mathfunc::max {*}$relative]]
+}
+
+# Port registers of both levels
+# Each slice's port registers lie at its clock pin's arrival plus their
+# latency from the pin in the slice's own run at the same corner. Together
+# with the top's own port registers they must lie within the limit of their
+# common mean.
 if {$level eq "gtpu_encap"} {
-    set pin_arrivals {}
-    foreach pin $slice_pins {
-        set arrival [get_property $pin arrival_max_rise]
-        figure [string map {/ _} [get_full_name $pin]]_arrival [format %.1f $arrival]
-        lappend pin_arrivals $arrival
+    set slice_figures {}
+    if {[file exists $::env(SLICE_RESULT)]} {
+        set handle [open $::env(SLICE_RESULT)]
+        set text [read $handle]
+        close $handle
+        foreach key {count mean min max} {
+            if {[regexp -line "^FIGURE clk_pin_port_$key (\\S+)\$" $text -> value]} { dict set slice_figures $key $value }
+        }
     }
-    if {[llength $pin_arrivals] != 4} {
-        fail "[llength $pin_arrivals] slice clock pins found, 4 expected"
+    if {[dict size $slice_figures] != 4} {
+        fail "no slice port-register figures in $::env(SLICE_RESULT)"
     } else {
-        set average [mean $pin_arrivals]
-        set pin_spread 0.0
-        foreach arrival $pin_arrivals {
-            set pin_spread [expr {max($pin_spread, abs($arrival - $average))}]
+        set pins {}
+        foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+            set pin [get_pins $slice/clk]
+            set arrival [get_property $pin arrival_max_rise]
+            figure ${slice}_clk_arrival [format %.1f $arrival]
+            lappend pins $arrival
         }
-        figure slice_pin_spread [format %.1f $pin_spread]
-        set slice_spread ""
-        if {[file exists $::env(SLICE_RESULT)]} {
-            set handle [open $::env(SLICE_RESULT)]
-            regexp -line {^FIGURE clk_port_spread (\S+)$} [read $handle] -> slice_spread
-            close $handle
+        set count [dict get $slice_figures count]
+        set total [expr {[tcl::mathop::+ {*}$clk_port_arrivals] + 0.0}]
+        set members [llength $clk_port_arrivals]
+        foreach arrival $pins {
+            set total [expr {$total + $count * ($arrival + [dict get $slice_figures mean])}]
+            incr members $count
         }
-        if {$slice_spread eq ""} {
-            fail "no slice spread in $::env(SLICE_RESULT)"
-        } else {
-            set bound [expr {$pin_spread + $slice_spread}]
-            figure slices_port_spread_bound [format %.1f $bound]
-            if {$bound > $spread_limit} {
-                fail [format "slice port registers may lie %.1f ps from the mean (limit %.0f ps)" $bound $spread_limit]
+        set common [expr {$total / $members}]
+        figure common_port_mean [format %.1f $common]
+        set top_spread 0.0
+        foreach arrival $clk_port_arrivals {
+            set top_spread [expr {max($top_spread, abs($arrival - $common))}]
+        }
+        set slice_spread 0.0
+        foreach arrival $pins {
+            foreach key {min max} {
+                set at [expr {$arrival + [dict get $slice_figures $key]}]
+                set slice_spread [expr {max($slice_spread, abs($at - $common))}]
+            }
+        }
+        figure top_port_spread_common [format %.1f $top_spread]
+        figure slice_port_spread_common [format %.1f $slice_spread]
+        foreach {what spread} [list "top's" $top_spread "slices'" $slice_spread] {
+            if {$spread > $spread_limit} {
+                fail [format "the %s port registers lie %.1f ps from the common mean (limit %.0f ps)" $what $spread $spread_limit]
             }
         }
     }

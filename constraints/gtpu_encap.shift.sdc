@@ -25,6 +25,12 @@ set bank_cells [get_lib_cells */fakeram7_2048x39]
 set_timing_derate -early 0.90 -cell_delay $bank_cells
 set_timing_derate -late 1.10 -cell_delay $bank_cells
 
+# The slices' timing views are written with the slice's own 5% derates in
+# every arc, so their arcs take no second derate here.
+set slice_instances [get_cells {u_slice0 u_slice1 u_slice2 u_slice3}]
+set_timing_derate -early 1.0 -cell_delay $slice_instances
+set_timing_derate -late 1.0 -cell_delay $slice_instances
+
 # Every data port has 4.5 ns of the shift clock outside the block
 source /opt/signoff/sdc.tcl
 set clk_mean [at_mean_arrival clk]

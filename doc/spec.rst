@@ -212,12 +212,42 @@ equal distances. Each slice builds its own tree, and the top balances its
 registers and the banks to the slices' insertion delay. ``pclk`` only
 reaches the APB slave near the south edge.
 
+The tree builder takes the slices' insertion from their timing views, which
+are written one corner a session from the routed slice with extracted
+wires. These views already carry the slice's own 5% derates in every arc
+(the setup arc of ``out_ready`` is 50 ps with them and 23 ps without), so
+the top's constraints give the slice instances no second derate. Once the
+tree is built, each slice's clock pin is held back by a small buffer, at
+most two steps and about 20 ps at SS, because the egress readys into the
+slices have less slack than the egress data out of them. The slices'
+registers then trail the top's by about 20 ps, within the 30 ps that the
+port registers may lie from their common mean.
+
 The slice's grid has M1 and M2 rails with M5 and M6 straps, and its supply
 pins are its M6 straps. The top adds M7 straps over everything, joined to
-the slices' M6 and to its own M5 and M6. Slices route to M6 and the top to
-M7. The static IR-drop limit of 3% per rail is shared as 2.0% in the slice
-and 1.0% at the top, because the drops of the two levels add. Each 2048x39
-bank counts 2 mW and every other macro 1 mW.
+the slices' M6 and to its own M5 and M6, and its supply pins are these M7
+straps. Slices route to M6 and the top to M7. The static IR-drop limit of
+3% per rail is shared as 2.0% in the slice and 1.0% at the top, because the
+drops of the two levels add. Each 2048x39 bank counts 2 mW and every other
+macro 1 mW.
+
+The top's M7 pitch over the slices follows from the slices' current. A
+slice draws about 49 mW in its own workload run, or 70 mA on each rail,
+which its 24 M6 straps of a rail share at about 2.9 mA each. An M6 strap,
+0.288 um wide at 0.38 ohm per square, has 1.32 ohm/um. Over the slices the
+top's M7 straps (0.544 um) stand 5.4 um apart, so every M6 strap meets a
+via array of 4 x 7 V6 cuts (0.29 ohm) every 5.4 um along its length. A
+strap that draws its current evenly along its 200 um then loses at most
+(2.9 mA / 200 um) x 1.32 ohm/um x (5.4 um)^2 / 8, about 0.07 mV, between
+two arrays. The drop analysis is harsher: it feeds each M6 strap's whole
+current in at the slice's centre line (x = 105.246 um), as its current
+file shows. So a VDD and a VSS strap stand 0.52 um either side of that
+line, and the expected drop is the M6 stub of about 0.5 um (0.6 ohm) and
+one via array, (0.6 + 0.29) ohm x 2.9 mA, about 2.6 mV or 0.4% of 0.7 V.
+The same sum for the first grid, with M7 straps 21.6 um apart and the
+nearest 5.8 um from the centre line, gives 2.4%, which is what that grid
+read. East of the slices the M7 pitch stays 21.6 um, which leaves the
+spine's M7 tracks to the ingress runs.
 
 Every flop has a synchronous reset or none, so each becomes an SDFH scan
 flop without a mux. ASAP7's SDFH has only QN, so the chains invert. Clock

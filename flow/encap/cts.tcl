@@ -107,12 +107,59 @@ estimate_parasitics -placement
 report_stage 5_cts_tree
 report_clock_figures $reports/5_cts_tree_clock.rpt
 
+# Slices behind the top's registers
+# The tree balances the slices' registers to the top's. The egress readys run
+# from the pins into the slices and the egress data from the slices to the
+# pins, both against port budgets that count from the top's registers, and
+# the readys are the tighter. Each slice's clock pin is therefore held back a
+# step at a time while the readys gain more than the data lose, by no more
+# than 25 ps at SS so that every port register stays within 30 ps of the
+# common mean.
+proc egress_slacks {} {
+    set slacks {}
+    foreach {from to} [list [get_ports out*_ready] [get_pins u_slice*/out_ready] \
+                            [get_pins {u_slice*/out_valid u_slice*/out_data* u_slice*/out_start u_slice*/out_end u_slice*/out_empty*}] \
+                            [get_ports {out*_valid out*_data* out*_start out*_end out*_empty*}]] {
+        lappend slacks [get_property [find_timing_paths -from $from -to $to -path_delay max] slack]
+    }
+    return $slacks
+}
+proc slice_pin_mean {corner} {
+    set sum 0.0
+    foreach slice {0 1 2 3} { set sum [expr {$sum + [clock_pin_arrival u_slice$slice/clk $corner clk]}] }
+    expr {$sum / 4}
+}
+set start [slice_pin_mean ss]
+set delay_cell BUFx2_ASAP7_75t_L
+for {set step 0} {$step < 4} {incr step} {
+    lassign [egress_slacks] into from
+    set held [expr {[slice_pin_mean ss] - $start}]
+    puts [format "egress slack at SS: into the slices %.1f ps, out of them %.1f ps, slices held back %.1f ps" $into $from $held]
+    if {$from - $into < 20 || $held > 15} break
+    foreach slice {0 1 2 3} {
+        set pin [[[$block findInst u_slice$slice] findITerm clk] getBBox]
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins u_slice$slice/clk] \
+            -buffer_name slice${slice}_clock_delay_$step -net_name slice${slice}_clock_delay_$step \
+            -location [list [expr {[$pin xMax] / double([$block getDbUnitsPerMicron]) + 1.0}] \
+                           [expr {[$pin yMin] / double([$block getDbUnitsPerMicron])}]]
+    }
+    estimate_parasitics -placement
+}
+report_clock_figures $reports/5_cts_held_clock.rpt
+
 # Repair, setup at SS and hold at FF with both corners loaded
 # The bank inputs want about 50 ps of hold, which the buffers take from the
 # room left in the bank halos.
+# Delay cells are for hold alone. Taken as slew buffers they put 45 ps
+# stages into the ingress runs. The scan enable's case is lifted so that its
+# tree is repaired with the rest.
+set_dont_use {HB*}
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 set_opt_config -area_per_period 20
 repair_timing -setup -setup_margin 15
+unset_dont_use {HB*}
 repair_timing -hold -hold_margin 10
 detailed_placement
 global_connect

@@ -12,6 +12,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M5 and M7 offsets put one strap pair of each inside the output buffer
 # column on the west edge, which the slices cut off from the rest of the grid
 # on M5 and M6.
+# Over the slices the M7 pitch ties every M6 strap of a slice to M7 every
+# 5.4 um, and the offset puts a VDD and VSS pair either side of the slices'
+# centre line (x = 105.246 um), as derived in the specification. East of
+# the slices the pitch stays 21.6 um, which leaves the spine's M7 to the
+# ingress runs.
 # The block's supply pins are its M7 straps, where the chip's grid lands and
 # where the sign-off feeds its drop analysis.
 define_pdn_grid -name top -voltage_domains CORE -pins M7
@@ -19,7 +24,8 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 5.4 -offset 2.124 -number_of_straps 38
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.5 -pitch 21.6 -offset 218.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -15,9 +15,11 @@ set dbu [$block getDefUnits]
 # Design repair and legal placement
 # The scan enable is held low by case analysis, which hides its slew and
 # load from repair, so the case is lifted while its buffer tree is built.
+# Wires are cut every 60 um, so the ingress runs down the spine get
+# repeaters at about the spacing that suits M6 and M7.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length 60
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

@@ -20,7 +20,9 @@ file mkdir $reports
 detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # Repair on extracted wires
-route_repair 5 10 [list -ext_model_file $platform/rcx_patterns.rules] \
+# The setup margin covers the sign-off's own extraction, which read the
+# ingress runs up to 12 ps worse than this one.
+route_repair 15 10 [list -ext_model_file $platform/rcx_patterns.rules] \
     [list -bottom_routing_layer M2 -top_routing_layer M7]
 
 # The kit's technology LEF has no antenna rules, so this only confirms that

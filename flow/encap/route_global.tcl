@@ -25,8 +25,12 @@ report_stage 6_grt_before_repair
 
 # Repair on routed estimates
 global_route -start_incremental
+set_dont_use {HB*}
+unset_case_analysis [get_ports scan_en]
 repair_design
-repair_timing -setup -setup_margin 10
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 20
+unset_dont_use {HB*}
 repair_timing -hold -hold_margin 8
 detailed_placement
 global_connect

@@ -19,8 +19,8 @@ SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/,gtpu_slice.lef gtpu_slice_ss.lib
 # save_image writes nothing in GUI mode here, so the picture is drawn without it
 ENCAP_DRAW := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
-# The top's stages run on four threads unless make is told otherwise.
-ENCAP_THREADS ?= 4
+# The top's stages run on eight threads unless make is told otherwise.
+ENCAP_THREADS ?= 8
 $(ENCAP)/%: THREADS = $(ENCAP_THREADS)
 
 encap-env = DESIGN=gtpu_encap RESULTS=$(CURDIR)/$(ENCAP) REPORTS=$(CURDIR)/$(ENCAP) \

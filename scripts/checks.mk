@@ -70,51 +70,121 @@ check-clocks:
 
 # Flat timing
 # The top's netlist with the slice's netlist under each of u_slice0 to
-# u_slice3. Without SPEF files the parasitics are estimated from each level's
-# placement and the clocks stay ideal.
-FLAT_DIR := $(OWN_CHECKS)/flat
-FLAT_TOP_DB ?= build/gtpu_encap/6_final.odb
-FLAT_SLICE_DB ?= build/gtpu_slice/6_final.odb
+# u_slice3, one session for each mode and corner. Both levels' netlists and
+# parasitics come from their DEF, extracted as sign-off extracts them, and the
+# two SPEF files are joined into one flat file. The sessions run in OpenSTA,
+# the timer inside sign-off's OpenROAD, since the place-and-route tool's own
+# timer read some slice paths up to 31 ps apart from sign-off. Each session
+# also times the worst paths of both levels' sign-off again, so those runs,
+# on the same layouts, must be there.
+FLAT_BUILD ?= build
+FLAT_DIR ?= $(OWN_CHECKS)/flat
+FLAT_TOP_DEF ?= $(FLAT_BUILD)/gtpu_encap/6_final.def
+FLAT_SLICE_DEF ?= $(FLAT_BUILD)/gtpu_slice/6_final.def
+FLAT_SLICE_LEF ?= $(FLAT_BUILD)/gtpu_slice/views/gtpu_slice.lef
 FLAT_TOP_NETLIST ?= $(FLAT_DIR)/gtpu_encap.v
 FLAT_SLICE_NETLIST ?= $(FLAT_DIR)/gtpu_slice.v
-FLAT_TOP_SPEF ?= build/gtpu_encap/views/gtpu_encap_ss.spef
-FLAT_SLICE_SPEF ?= build/gtpu_slice/views/gtpu_slice_ss.spef
-FLAT_SDC ?= constraints/gtpu_encap.func.sdc
+FLAT_TOP_SPEF ?= $(FLAT_DIR)/gtpu_encap.spef
+FLAT_SLICE_SPEF ?= $(FLAT_DIR)/gtpu_slice.spef
+FLAT_SPEF ?= $(FLAT_DIR)/gtpu_encap.flat.spef
+FLAT_TOP_SIGNOFF ?= $(FLAT_BUILD)/signoff/gtpu_encap
+FLAT_SLICE_SIGNOFF ?= $(FLAT_BUILD)/signoff/gtpu_slice
+FLAT_CONSTRAINTS ?= constraints
+FLAT_MODES ?= func shift
+FLAT_CORNERS ?= SS FF
+FLAT_EXTRACT := openroad -no_init -exit
+FLAT_TIMER := sta -no_init -exit
 
-ifeq ($(FLAT_TOP_SPEF)$(FLAT_SLICE_SPEF),)
-flat-parasitics := estimated
-flat-top-spef := $(FLAT_DIR)/gtpu_encap.estimated.spef
-flat-slice-spef := $(FLAT_DIR)/gtpu_slice.estimated.spef
-else
-flat-parasitics := extracted
-flat-top-spef := $(FLAT_TOP_SPEF)
-flat-slice-spef := $(FLAT_SLICE_SPEF)
-endif
+# The kit's clock gates time CLK to GCLK under the condition ENA + !ENA * SE,
+# and with SE held at 1 (the shift mode) the timer passes no clock through
+# them, so a quarter of the top's registers had none. Sign-off reads that arc
+# without the condition, so the check does the same, on copies of the files.
+flat-seq-libs := $(foreach vt,RVT LVT,$(foreach corner,$(FLAT_CORNERS),\
+    $(FLAT_DIR)/lib/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
-$(FLAT_DIR)/gtpu_encap.v: $(FLAT_TOP_DB) scripts/write_netlist.tcl
+$(FLAT_DIR)/lib/%.lib: $(KIT)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
-	DB=$< NETLIST=$@ $(PLACE_AND_ROUTE) scripts/write_netlist.tcl > $@.log 2>&1 || { cat $@.log; false; }
+	awk '/pin \(/ { gclk = /pin \(GCLK\)/ } /timing \(\) \{/ { arc = 1 } /internal_power/ { arc = 0 } \
+	    gclk && arc && /when : "\(ENA\) \+ \(!ENA \* SE\)";/ { next } { print }' $< > $@
 
-$(FLAT_DIR)/gtpu_slice.v: $(FLAT_SLICE_DB) scripts/write_netlist.tcl
+flat-sessions := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)_$(corner)))
+flat-logs := $(patsubst %,$(FLAT_DIR)/%.log,$(flat-sessions))
+flat-inputs := $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_SPEF) $(flat-seq-libs)
+
+$(FLAT_DIR)/gtpu_slice.v $(FLAT_DIR)/gtpu_slice.spef &: $(FLAT_SLICE_DEF) scripts/extract_level.tcl
 	@mkdir -p $(@D)
-	DB=$< NETLIST=$@ $(PLACE_AND_ROUTE) scripts/write_netlist.tcl > $@.log 2>&1 || { cat $@.log; false; }
+	DEF=$< NETLIST=$(FLAT_DIR)/gtpu_slice.v SPEF=$(FLAT_DIR)/gtpu_slice.spef \
+	    MACRO_LEFS="$(addprefix $(KIT)/lef/,fakeram7_64x256.lef fakeram_256x128.lef fakeregfile_64x64.lef)" \
+	    $(FLAT_EXTRACT) scripts/extract_level.tcl > $(FLAT_DIR)/gtpu_slice.extract.log 2>&1 \
+	    || { cat $(FLAT_DIR)/gtpu_slice.extract.log; false; }
 
-$(FLAT_DIR)/gtpu_encap.estimated.spef: $(FLAT_TOP_DB) scripts/estimate_spef.tcl $(SLICE_VIEW_FILES)
+$(FLAT_DIR)/gtpu_encap.v $(FLAT_DIR)/gtpu_encap.spef &: $(FLAT_TOP_DEF) $(FLAT_SLICE_LEF) scripts/extract_level.tcl
 	@mkdir -p $(@D)
-	LEVEL=gtpu_encap CORNER=SS DB=$< SPEF=$@ VIEWS=$(SLICE_VIEWS) \
-	    $(PLACE_AND_ROUTE) scripts/estimate_spef.tcl > $@.log 2>&1 || { cat $@.log; false; }
+	DEF=$< NETLIST=$(FLAT_DIR)/gtpu_encap.v SPEF=$(FLAT_DIR)/gtpu_encap.spef \
+	    MACRO_LEFS="$(KIT)/lef/fakeram7_2048x39.lef $(FLAT_SLICE_LEF)" \
+	    $(FLAT_EXTRACT) scripts/extract_level.tcl > $(FLAT_DIR)/gtpu_encap.extract.log 2>&1 \
+	    || { cat $(FLAT_DIR)/gtpu_encap.extract.log; false; }
 
-$(FLAT_DIR)/gtpu_slice.estimated.spef: $(FLAT_SLICE_DB) scripts/estimate_spef.tcl
+$(FLAT_DIR)/gtpu_encap.flat.spef: $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF) scripts/merge_spef.py
 	@mkdir -p $(@D)
-	LEVEL=gtpu_slice CORNER=SS DB=$< SPEF=$@ \
-	    $(PLACE_AND_ROUTE) scripts/estimate_spef.tcl > $@.log 2>&1 || { cat $@.log; false; }
+	python3 scripts/merge_spef.py --top $(FLAT_TOP_SPEF) --block $(FLAT_SLICE_SPEF) \
+	    --instances u_slice0 u_slice1 u_slice2 u_slice3 --out $@
 
-check-flat: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(flat-top-spef) $(flat-slice-spef)
+# A session that fails still leaves its log, so that every session runs and
+# the summary below judges them all.
+$(flat-logs): $(FLAT_DIR)/%.log: $(flat-inputs) scripts/check_flat.tcl
+	-MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) FLAT_DIR=$(FLAT_DIR) \
+	    TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	    SPEF=$(FLAT_SPEF) SEQ_LIB_DIR=$(FLAT_DIR)/lib \
+	    SDC=$(FLAT_CONSTRAINTS)/gtpu_encap.$(firstword $(subst _, ,$*)).sdc \
+	    TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) SLICE_SIGNOFF=$(FLAT_SLICE_SIGNOFF) \
+	    $(FLAT_TIMER) -threads $(CHECK_THREADS) scripts/check_flat.tcl > $@ 2>&1
+
+check-flat:
 	@mkdir -p $(FLAT_DIR)
-	status=0; for corner in SS FF; do \
-	    CORNER=$$corner TOP_NETLIST=$(FLAT_TOP_NETLIST) SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
-	        TOP_SPEF=$(flat-top-spef) SLICE_SPEF=$(flat-slice-spef) PARASITICS=$(flat-parasitics) SDC=$(FLAT_SDC) \
-	        $(PLACE_AND_ROUTE) -threads $(CHECK_THREADS) scripts/check_flat.tcl > $(FLAT_DIR)/$$corner.log 2>&1 || status=1; \
-	    grep -E "^(corner|netlists|parasitics|constraints|clocks|FIGURE|FAIL|CHECK)" $(FLAT_DIR)/$$corner.log; \
+	@rm -f $(flat-logs)
+	@$(MAKE) --no-print-directory $(flat-logs) || true
+	@status=0; for session in $(flat-sessions); do \
+	    log=$(FLAT_DIR)/$$session.log; \
+	    echo "== $$session"; \
+	    if [ -f $$log ]; then \
+	        grep -E "^(mode|netlists|parasitics|constraints|reference|derates|FIGURE|worst|FAIL|CHECK)" $$log; \
+	    else \
+	        echo "FAIL no session log"; \
+	    fi; \
+	    grep -q "^CHECK PASS$$" $$log 2>/dev/null || status=1; \
 	done; \
 	if [ $$status = 0 ]; then echo "CHECK PASS"; else echo "CHECK FAIL"; exit 1; fi
+
+# Bad input
+# The slice's parasitics with the resistance of one clock net ten times too
+# high. The known slice paths clocked through that net must then read apart
+# from the slice's sign-off, so the check must fail on them.
+FLAT_BAD_NET ?= clknet_leaf_36_clk
+flat-bad-dir := $(FLAT_DIR)/bad_spef
+
+.PHONY: check-flat-bad-spef
+
+check-flat-bad-spef: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_SLICE_SPEF)
+	@mkdir -p $(flat-bad-dir)
+	awk -v net=$(FLAT_BAD_NET) ' \
+	    $$1 == "*NAME_MAP" { names = 1 } \
+	    names && $$2 == net { id = $$1 } \
+	    $$1 == "*D_NET" { names = 0; inside = ($$2 == id || $$2 == net) } \
+	    $$1 == "*RES" { resistors = inside } \
+	    $$1 == "*END" { resistors = 0 } \
+	    resistors && NF == 4 { $$4 *= 10; scaled++ } \
+	    { print } \
+	    END { print "scaled " scaled + 0 " resistors of " net > "/dev/stderr"; exit !scaled }' \
+	    $(FLAT_SLICE_SPEF) > $(flat-bad-dir)/gtpu_slice.bad.spef
+	@if $(MAKE) --no-print-directory check-flat FLAT_DIR=$(flat-bad-dir) FLAT_MODES=func FLAT_CORNERS=SS \
+	    FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_SLICE_NETLIST=$(FLAT_SLICE_NETLIST) \
+	    FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_SLICE_SPEF=$(flat-bad-dir)/gtpu_slice.bad.spef \
+	    FLAT_SPEF=$(flat-bad-dir)/gtpu_encap.flat.spef; then \
+	    echo "FAIL the check passed on the bad parasitics"; echo "CHECK FAIL"; exit 1; \
+	fi
+	@if grep -q "^FAIL known" $(flat-bad-dir)/func_SS.log; then \
+	    echo "CHECK PASS: the bad parasitics failed $$(grep -c '^FAIL known' $(flat-bad-dir)/func_SS.log) known paths"; \
+	else \
+	    echo "FAIL the check failed the bad parasitics, but on no known path"; echo "CHECK FAIL"; exit 1; \
+	fi

@@ -111,3 +111,20 @@ before it, whose grid is the same, with each slice counted at the 48.8 mW
 of its own sign-off (a configuration that names that figure, since the
 slice's own run must be on the same layout for the sign-off to take it):
 0.35% on VDD and VSS, against 1.0%. The release run reads both again.
+
+Flat timing
+-----------
+
+``make check-flat``, with the set-up of ``flat_timing_check``, on the last
+run's layout (both levels' netlists and extracted wires, the top's own
+registers as the port reference) passes in both modes at both corners:
+
+========  ===========================================  =============
+Mode      Setup at SS                                  Hold at FF
+========  ===========================================  =============
+func      +10.7 ps, ``in3_pkt_data[218]`` into slice 3  +10.4 ps
+shift     +75.4 ps, ``rst_n`` to a reset synchronizer   +10.4 ps
+========  ===========================================  =============
+
+On the release layout the same check read -57.4 ps (slice 3's ingress) and
+-39.0 ps (egress readys).

@@ -80,3 +80,48 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - 0 beyond stock rules
      - see record
+   * - `flat_timing_check <flat_timing_check.rst>`_
+     - both levels, flat
+     - the project's flat check corrected, on the release layout
+     - -57.4
+     - see record
+     - +11.2 (FF)
+     - routed
+     - not judged
+     - see record
+   * - `encap_closure <encap_closure.rst>`_
+     - ``gtpu_encap``
+     - slice egress split, no second derate on the slices, slice pins held back
+     - -31.7
+     - see record
+     - +11.0 (FF)
+     - routed
+     - not judged
+     - see record
+   * - `encap_closure <encap_closure.rst>`_
+     - ``gtpu_encap``
+     - wires cut at 60 um, M7 every 5.4 um everywhere (failed: ingress detour)
+     - -160.9
+     - see record
+     - not read
+     - routed
+     - not judged
+     - see record
+   * - `encap_closure <encap_closure.rst>`_
+     - ``gtpu_encap``
+     - M7 dense over the slices only; IR drop 0.35%
+     - -5.8
+     - -15.9
+     - +10.5 (FF)
+     - routed
+     - not judged
+     - see record
+   * - `encap_closure <encap_closure.rst>`_
+     - ``gtpu_encap``
+     - scan enable repaired with the rest, larger setup margins; flat timing passes
+     - +7.0
+     - 0
+     - +10.4 (FF)
+     - routed
+     - router clean (sign-off ``routing``)
+     - see record

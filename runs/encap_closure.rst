@@ -105,6 +105,16 @@ repair aims 20 ps past zero at global route and 15 ps on extracted wires,
 because the sign-off's extraction read the ingress runs up to 12 ps worse
 than the flow's.
 
+The worst path of the last run is an ingress bit of slice 3, which the
+clock's hold-back of the slices now helps::
+
+    0.5538 ^ u_lookup.corner_session[46]$_DFF_P_/CLK            (reference, late)
+    0.3550    0.9088 ^ input external delay
+    0.0691    1.0603 ^ load_slew14086/Y (BUFx3_ASAP7_75t_L)
+    0.0943    1.1545 ^ load_slew14561/Y (BUFx4_ASAP7_75t_L)
+              1.1444 ^ u_slice3/clk (gtpu_slice)                 (capture, early)
+              0.0070   slack (MET)
+
 The last run reads, at SS: setup +7.0 ps in ``func`` and +75.4 ps in
 ``shift``; at FF: hold +10.4 ps in both. The drop was read on the run
 before it, whose grid is the same, with each slice counted at the 48.8 mW

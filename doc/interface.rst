@@ -306,9 +306,11 @@ Word ``w`` holds bytes ``4w`` to ``4w+3`` of a template, byte ``4w`` in bits
 
 A write of MEM_CMD with bit 0 set writes the staging register to the
 template or chain at the index: a template as one 64-byte write to both
-halves in the same cycle, a chain from words 0 to 3. With bit 1 set it reads
-the template or chain into the staging register (a chain into words 0 to 3,
-leaving the others). The MEM_CMD write ends after the memory access.
+halves in the same cycle, a chain from words 0 to 3. The write leaves the
+staging register as it was, so one image can be written to several indices
+in turn. With bit 1 set it reads the template or chain into the staging
+register (a chain into words 0 to 3, leaving the others). The MEM_CMD write
+ends after the memory access.
 Bits 15:14 of the index are ignored for a template. A value with both or
 neither of bits 0 and 1 set does nothing. MEM_CMD reads back the last value
 written.

@@ -1127,6 +1127,14 @@ module gtpu_encap_tb;
             set_enable(1'b1);
             hotbank_phase(shared_sessions, packets, shared);
             $display("FIGURE hotbank_shared_efficiency_pct %.2f", shared);
+
+            // One bank read serves all four slices here, and every descriptor and
+            // payload beat is offered ahead, so no slice may leave an idle cycle
+            // between two of its packets.
+            for (int s = 0; s < SLICES; s++)
+                if (measure_beats[s] != measure_last[s] - measure_first[s] + 1)
+                    fail($sformatf("slice %0d: %0d idle cycles between minimum packets on a shared session", s,
+                                   measure_last[s] - measure_first[s] + 1 - measure_beats[s]));
             hotbank_phase(distinct_sessions, packets, distinct);
             $display("FIGURE hotbank_distinct_efficiency_pct %.2f", distinct);
             hotbank_bursts();
@@ -1612,6 +1620,27 @@ module gtpu_encap_tb;
             apb_write(mem_cmd_address(2), 32'h0000_C807);
             apb_expect(mem_cmd_address(2), 32'h0000_C807, "MEM_CMD with both bits");
             apb_expect(stage_address(2, 0), chain[31:0], "staging word after MEM_CMD with both bits");
+
+            // a MEM_CMD write leaves the staging register as it was, so one image
+            // can go to a second template without being written again
+            value = make_template(1'b0, 47, 1'b0);
+            template_write(0, 11, value);
+            for (int w = 0; w < 16; w++)
+                apb_expect(stage_address(0, w), value[32*w +: 32], "staging word after a template write");
+            apb_write(mem_cmd_address(0), {16'd0, 8'd12, 8'h01});
+            for (int w = 0; w < 16; w++)
+                apb_write(stage_address(0, w), ~value[32*w +: 32]);
+            apb_write(mem_cmd_address(0), {16'd0, 8'd12, 8'h02});
+            for (int w = 0; w < 16; w++)
+                apb_read(stage_address(0, w), read_back[32*w +: 32]);
+            if (read_back !== value)
+                fail("template 12 of slice 0, written from the staging register that template 11 left, read back wrong");
+            chain = make_chain(2, 1'b1);
+            chain_write(0, 33, chain);
+            for (int w = 0; w < 4; w++)
+                apb_expect(stage_address(0, w), chain[32*w +: 32], "staging word after a chain write");
+            for (int w = 4; w < 16; w++)
+                apb_expect(stage_address(0, w), value[32*w +: 32], "staging word beyond a chain write");
 
             // session table read-back
             indices = '{0, 1, 8191, 4098};

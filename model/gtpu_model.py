@@ -312,19 +312,19 @@ class Descriptor:
 
 # Encapsulation
 
-def egress_chain(chain, descriptor, paging_eco=False):
-    """Chain bytes as sent, and the extra checksum term of the first ECO."""
+def egress_chain(chain, descriptor):
+    """Chain bytes as sent, and the checksum term of what the chain's own sum leaves out."""
     data = bytearray(chain.data)
     extra = 0
     if chain.present:
         octet = 4 * chain.container + 2
         data[octet] = descriptor.rqi << 6 | descriptor.qfi
-        if paging_eco and descriptor.ppp:
-            data[4 * chain.container] += 1
-            data[octet] |= 0x80
-            data[octet + 1:octet + 1] = bytes([descriptor.ppi << 5, 0, 0, 0])
-            extra = 0x0100 + 0x8000 + (descriptor.ppi << 5)
     return bytes(data), extra
+
+
+def computes_udp_checksum(template):
+    """IPv6 packets carry a computed UDP checksum; IPv4 packets send zero."""
+    return bool(template[61] & 1)
 
 
 def udp_checksum_terms(partial_sum, udp_length, gpdu_length, teid, first, qfi_octet, chain_sum, payload_sum):
@@ -342,7 +342,7 @@ def udp_checksum_terms(partial_sum, udp_length, gpdu_length, teid, first, qfi_oc
     ]
 
 
-def encapsulate(template, chain, session, descriptor, offered, paging_eco=False, checksum_eco=False):
+def encapsulate(template, chain, session, descriptor, offered):
     """Expected egress bytes of one packet, empty when it is dropped."""
     if not session.valid:
         return b""
@@ -352,7 +352,7 @@ def encapsulate(template, chain, session, descriptor, offered, paging_eco=False,
     udp = length - 20
     gtp = length - 12
 
-    chain_data, extra = egress_chain(chain, descriptor, paging_eco)
+    chain_data, extra = egress_chain(chain, descriptor)
     payload = bytes(offered[:descriptor.length]).ljust(descriptor.length, b"\0")
     chain_bytes = len(chain_data)
     udp_length = (20 + chain_bytes + descriptor.length) & 0xFFFF
@@ -371,7 +371,7 @@ def encapsulate(template, chain, session, descriptor, offered, paging_eco=False,
     # UDP length and checksum
     put16(header, udp + 4, udp_length)
     checksum = 0
-    if ipv6 or (checksum_eco and template[61] & 2):
+    if computes_udp_checksum(template):
         qfi_octet = descriptor.rqi << 6 | descriptor.qfi if chain.present else 0
         terms = udp_checksum_terms(get16(template, udp + 6), udp_length, gpdu_length, session.teid,
                                    chain.first, qfi_octet, chain.checksum, descriptor.psum)

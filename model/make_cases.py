@@ -2,17 +2,47 @@
 """Writes the directed case files of tests/cases from the reference model."""
 
 import argparse
+import functools
+import importlib.util
 import random
+import shutil
+import subprocess
+import tempfile
 from pathlib import Path
 
+import gtpu_model
 from gtpu_model import (
-    Descriptor, Session, byte_sum, build_chain, build_template, container_header, encapsulate,
+    Descriptor, Session, byte_sum, build_chain, build_template, container_header,
     get16, long_pdcp_number_header, pdcp_number_header, service_class_header, template_words,
-    udp_port_header, verify_packet, FLAG_E, FLAG_PN, FLAG_PT, FLAG_S, FLAG_VERSION_1,
+    udp_port_header, FLAG_E, FLAG_PN, FLAG_PT, FLAG_S, FLAG_VERSION_1,
 )
 
 GENERATOR = "model/make_cases.py"
 REPOSITORY = Path(__file__).resolve().parent.parent
+
+# Reference model of each revision: the patches of eco/ applied in order to a
+# copy of model/ and tb/, as make applies the RTL patches to a copy of rtl/
+REVISIONS = {
+    "base": [],
+    "eco1": ["eco/eco1_ppi_model.patch"],
+    "eco2": ["eco/eco1_ppi_model.patch", "eco/eco2_ipv4_udp_checksum_model.patch"],
+}
+
+
+@functools.lru_cache(maxsize=None)
+def revision_model(revision):
+    if not REVISIONS[revision]:
+        return gtpu_model
+    with tempfile.TemporaryDirectory() as scratch:
+        for folder in ("model", "tb"):
+            shutil.copytree(REPOSITORY / folder, Path(scratch) / folder,
+                            ignore=shutil.ignore_patterns("__pycache__"))
+        for patch in REVISIONS[revision]:
+            subprocess.run(["patch", "--quiet", "-p1", "-d", scratch, "-i", str(REPOSITORY / patch)], check=True)
+        spec = importlib.util.spec_from_file_location(f"gtpu_model_{revision}", Path(scratch) / "model" / "gtpu_model.py")
+        module = importlib.util.module_from_spec(spec)
+        spec.loader.exec_module(module)
+    return module
 SLICES = 4
 END_OF_FILE = 0xFFFFFFFF
 
@@ -67,12 +97,11 @@ def mpls_labels(count, first_label):
 class CaseFile:
     """Configured engine state, its setup writes and the packets offered to it."""
 
-    def __init__(self, name, title, seed, paging_eco=False, checksum_eco=False):
+    def __init__(self, name, title, seed, revision="base"):
         self.name = name
         self.title = title
         self.random = random.Random(seed)
-        self.paging_eco = paging_eco
-        self.checksum_eco = checksum_eco
+        self.model = revision_model(revision)
         self.sessions = {}
         self.templates = [{} for _ in range(SLICES)]
         self.chains = [{} for _ in range(SLICES)]
@@ -129,8 +158,7 @@ class CaseFile:
         if session.valid:
             template = self.templates[slice_index][session.template]
             chain = self.chains[slice_index][chain_index]
-            expected = encapsulate(template, chain, session, descriptor, offered,
-                                   self.paging_eco, self.checksum_eco)
+            expected = self.model.encapsulate(template, chain, session, descriptor, offered)
             self.verify(template, chain, session, descriptor, expected)
             version = 6 if template[61] & 1 else 4
             description += f"IPv{version} T = {template[60]}, {chain_note(chain_index, chain)}, "
@@ -146,8 +174,8 @@ class CaseFile:
     def verify(self, template, chain, session, descriptor, expected):
         ipv6 = template[61] & 1
         base = template[60] - (60 if ipv6 else 40)
-        computed = bool(ipv6 or (self.checksum_eco and template[61] & 2))
-        found = verify_packet(expected, base, ipv6, computed)
+        computed = self.model.computes_udp_checksum(template)
+        found = self.model.verify_packet(expected, base, ipv6, computed)
         assert found["teid"] == session.teid
         if chain.present:
             assert (found["qfi"], found["rqi"]) == (descriptor.qfi, descriptor.rqi)
@@ -163,14 +191,14 @@ class CaseFile:
         counters["bytes"] += size
         counters["length_errors"] += int(length_error)
 
-    def zero_checksum_payload(self, slice_index, session_index, chain_index, qfi, rqi, length):
+    def zero_checksum_payload(self, slice_index, session_index, chain_index, qfi, rqi, length, ppp=0, ppi=0):
         """Payload whose UDP checksum comes out as zero, so 0xFFFF must be sent."""
         payload = bytearray(self.payload(length - 2)) + bytearray(2)
         session = self.sessions[session_index]
         template = self.templates[slice_index][session.template]
         chain = self.chains[slice_index][chain_index]
-        descriptor = Descriptor(session_index, chain_index, qfi, rqi, length, byte_sum(payload))
-        first = encapsulate(template, chain, session, descriptor, payload, self.paging_eco, self.checksum_eco)
+        descriptor = Descriptor(session_index, chain_index, qfi, rqi, length, byte_sum(payload), ppp, ppi)
+        first = self.model.encapsulate(template, chain, session, descriptor, payload)
         udp = template[60] - 20
         checksum = get16(first, udp + 6)
         if checksum != 0xFFFF:
@@ -209,10 +237,20 @@ class CaseFile:
         return path
 
 
+REVISION_NAMES = {"base": "base revision", "eco1": "first ECO revision", "eco2": "second ECO revision"}
+
+
 # Main directed set
 
-def directed():
-    cases = CaseFile("directed", "base revision: both IP versions, every chain shape, all four slices", seed=1)
+def directed(revision="base"):
+    if revision == "base":
+        cases = CaseFile("directed", "base revision: both IP versions, every chain shape, all four slices", seed=1)
+    else:
+        cases = CaseFile(f"directed_{revision}", f"{REVISION_NAMES[revision]}: the base revision's directed cases",
+                         seed=1, revision=revision)
+    ppp_note = "PPP is ignored by the base revision" if revision == "base" else "PPP set, PPI octet written"
+    spare_note = ("UDP checksum bit set, checksum computed" if cases.model.computes_udp_checksum(bytes(61) + b"\x02")
+                  else f"UDP checksum bit is ignored by the {REVISION_NAMES[revision]}")
     for slice_index in range(SLICES):
         cases.chain_catalogue(slice_index)
     cases.chain(0, 255, [service_class_header(0x80), container_header()])
@@ -284,8 +322,7 @@ def directed():
     for chain_index, length in ((0, 32), (1, 64), (3, 96), (4, 128), (8, 1024), (5, 5)):
         cases.packet(2, 8191, chain_index, chain_index + 1, 1, cases.payload(length), note="T = 60")
     for chain_index, length in ((1, 20), (4, 100), (7, 333), (255, 64)):
-        cases.packet(2, 1, chain_index, 11, 1, cases.payload(length), ppp=1, ppi=5,
-                     note="PPP is ignored by the base revision")
+        cases.packet(2, 1, chain_index, 11, 1, cases.payload(length), ppp=1, ppi=5, note=ppp_note)
     for chain_index, length in ((2, 41), (6, 3), (9, 640)):
         cases.packet(2, 1, chain_index, 24, 0, cases.payload(length))
     for chain_index, length in ((1, 1), (3, 31), (7, 200)):
@@ -300,15 +337,14 @@ def directed():
     for chain_index, length in ((1, 20), (3, 33), (6, 4096), (255, 10)):
         cases.packet(3, 4097, chain_index, 4, 1, cases.payload(length))
     for chain_index, length in ((1, 20), (8, 200)):
-        cases.packet(3, 1234, chain_index, 36, 0, cases.payload(length),
-                     note="UDP checksum bit is ignored by the base revision")
+        cases.packet(3, 1234, chain_index, 36, 0, cases.payload(length), note=spare_note)
     return cases
 
 
 # Drops and length errors
 
-def errors():
-    cases = CaseFile("errors", "base revision: dropped sessions and length mismatches", seed=2)
+def errors(revision="base"):
+    cases = CaseFile("errors", "base revision: dropped sessions and length mismatches", seed=2, revision=revision)
     for slice_index in range(SLICES):
         for index in (0, 1, 7):
             cases.chain(slice_index, index, CHAINS[index])
@@ -362,7 +398,7 @@ def errors():
 
 def eco_paging():
     cases = CaseFile("eco1", "first ECO: PPI octet when PPP is set (UDP checksum bit clear)", seed=3,
-                     paging_eco=True)
+                     revision="eco1")
     for slice_index in range(SLICES):
         cases.chain_catalogue(slice_index)
     for slice_index in range(SLICES):
@@ -374,19 +410,29 @@ def eco_paging():
     cases.session(21, 0x21212121, 1)
 
     cases.packet(0, 20, 1, 9, 0, cases.payload(20), ppp=1, ppi=1, note="container example of finding R9")
+    cases.packet(0, 20, 1, 33, 1, cases.payload(20), ppp=1, ppi=2, note="minimum, H = 48 with the PPI octet")
     for ppi in range(8):
         slice_index = ppi % SLICES
         cases.packet(slice_index, 21, 1, 9 + ppi, ppi & 1, cases.payload(20 + 13 * ppi), ppp=1, ppi=ppi)
-    for slice_index in range(SLICES):
-        for chain_index in (3, 4, 6, 7, 8):
-            length = cases.random.choice((1, 20, 31, 32, 64, 100, 1000))
-            session = 20 + (chain_index + slice_index) % 2
-            cases.packet(slice_index, session, chain_index, 63, 1, cases.payload(length), ppp=1, ppi=7)
-    for chain_index in (0, 2, 5, 9):
-        cases.packet(chain_index % SLICES, 21, chain_index, 5, 1, cases.payload(40), ppp=1, ppi=3,
-                     note="no container, nothing changes")
+
+    # Every chain of the catalogue on both IP versions, PPP set and clear
+    for session in (20, 21):
+        for chain_index in CHAINS:
+            for ppp in (1, 0):
+                slice_index = (chain_index + session + ppp) % SLICES
+                length = cases.random.choice((1, 20, 31, 32, 33, 64, 100, 1000))
+                present = cases.chains[slice_index][chain_index].present
+                note = "no container, nothing changes" if ppp and not present else ""
+                cases.packet(slice_index, session, chain_index, cases.random.randrange(64), cases.random.randrange(2),
+                             cases.payload(length), ppp=ppp, ppi=cases.random.randrange(8), note=note)
     for chain_index in (1, 7):
         cases.packet(1, 21, chain_index, 5, 1, cases.payload(40), ppi=6, note="PPP clear, PPI ignored")
+
+    # Largest payloads with PPP set: the IP lengths reach 65535 with the PPI octet
+    cases.packet(3, 20, 8, 12, 1, cases.payload(65535 - 40 - 16), ppp=1, ppi=5,
+                 note="largest IPv4 packet with the PPI octet")
+    cases.packet(2, 21, 7, 50, 0, cases.payload(65535 - 20 - 16), ppp=1, ppi=3,
+                 note="largest IPv6 payload with the PPI octet")
     return cases
 
 
@@ -394,7 +440,7 @@ def eco_paging():
 
 def eco_checksum():
     cases = CaseFile("eco2", "second ECO: IPv4 UDP checksum computed when the template asks (PPP clear)", seed=4,
-                     checksum_eco=True)
+                     revision="eco2")
     for slice_index in range(SLICES):
         cases.chain_catalogue(slice_index)
         cases.template(slice_index, 0, source=f"10.3.{slice_index}.1", destination="10.3.0.254",
@@ -402,18 +448,28 @@ def eco_checksum():
         cases.template(slice_index, 1, source=f"10.4.{slice_index}.1", destination="10.4.0.254")
         cases.template(slice_index, 2, source="2001:db8:3::1", destination=f"2001:db8:3::{slice_index + 2}",
                        udp_checksum=True)
+        cases.template(slice_index, 3, source="2001:db8:4::1", destination=f"2001:db8:4::{slice_index + 2}")
+        cases.template(slice_index, 4, source=f"10.6.{slice_index}.1", destination="10.6.0.254",
+                       udp_checksum=True)
     cases.session(30, 0x30303030, 0)
     cases.session(31, 0x31313131, 1)
     cases.session(32, 0x32323232, 2)
+    cases.session(33, 0x33333333, 3)
+    cases.session(34, 0x34343434, 4)
 
     for slice_index in range(SLICES):
-        for chain_index in (0, 1, 3, 4, 6, 7, 8, 9):
+        for chain_index in CHAINS:
             length = cases.random.choice((1, 20, 33, 64, 127, 512))
             cases.packet(slice_index, 30, chain_index, 10 + chain_index, slice_index & 1, cases.payload(length))
-        cases.packet(slice_index, 31, 1, 10, 1, cases.payload(50), note="bit clear, checksum stays zero")
-        cases.packet(slice_index, 32, 4, 10, 1, cases.payload(50))
+        for chain_index in (0, 1, 6):
+            cases.packet(slice_index, 31, chain_index, 10, 1, cases.payload(50), note="bit clear, checksum stays zero")
+        cases.packet(slice_index, 32, 4, 10, 1, cases.payload(50), note="IPv6 with the bit set, unchanged")
+        cases.packet(slice_index, 33, 8, 11, 0, cases.payload(51), note="IPv6 with the bit clear, unchanged")
+        cases.packet(slice_index, 34, 1, 12, 1, cases.payload(20), note="minimum, H = 44")
     payload = cases.zero_checksum_payload(2, 30, 7, 45, 1, 64)
     cases.packet(2, 30, 7, 45, 1, payload, note="computed UDP checksum zero, 0xFFFF sent")
+    payload = cases.zero_checksum_payload(0, 34, 0, 3, 0, 100)
+    cases.packet(0, 34, 0, 3, 0, payload, note="computed UDP checksum zero, 0xFFFF sent")
     cases.packet(3, 30, 1, 8, 1, cases.payload(65535 - 40 - 4), note="largest IPv4 packet")
     return cases
 
@@ -421,22 +477,34 @@ def eco_checksum():
 # Both ECOs together
 
 def eco_both():
-    cases = CaseFile("eco_both", "both ECOs: PPI octet and computed IPv4 UDP checksum", seed=5,
-                     paging_eco=True, checksum_eco=True)
+    cases = CaseFile("eco_both", "both ECOs: PPI octet and computed IPv4 UDP checksum", seed=5, revision="eco2")
     for slice_index in range(SLICES):
         cases.chain_catalogue(slice_index)
         cases.template(slice_index, 0, source=f"10.5.{slice_index}.1", destination="10.5.0.254",
                        udp_checksum=True, prefix=cases.payload(slice_index))
         cases.template(slice_index, 1, source="2001:db8:5::1", destination=f"2001:db8:5::{slice_index + 2}")
+        cases.template(slice_index, 2, source=f"10.7.{slice_index}.1", destination="10.7.0.254",
+                       prefix=cases.payload(2 * slice_index + 1))
     cases.session(40, 0x40404040, 0)
     cases.session(41, 0x41414141, 1)
+    cases.session(42, 0x42424242, 2)
 
-    for slice_index in range(SLICES):
-        for chain_index in (1, 4, 8):
-            length = cases.random.choice((1, 20, 63, 200))
-            cases.packet(slice_index, 40, chain_index, 21, 1, cases.payload(length), ppp=1, ppi=slice_index + 2)
-        cases.packet(slice_index, 41, 7, 22, 0, cases.payload(70), ppp=1, ppi=4)
-        cases.packet(slice_index, 40, 2, 23, 1, cases.payload(70), ppp=1, ppi=4, note="no container")
+    # Every chain of the catalogue, PPP set and clear, on IPv4 with the bit set
+    # and clear and on IPv6
+    for session in (40, 41, 42):
+        for chain_index in CHAINS:
+            for ppp in (1, 0):
+                slice_index = (chain_index + session + ppp) % SLICES
+                length = cases.random.choice((1, 20, 63, 64, 200, 1500))
+                cases.packet(slice_index, session, chain_index, cases.random.randrange(64), cases.random.randrange(2),
+                             cases.payload(length), ppp=ppp, ppi=cases.random.randrange(8))
+    cases.packet(0, 40, 1, 21, 1, cases.payload(20), ppp=1, ppi=7, note="minimum, H = 48 with the PPI octet")
+    for slice_index, chain_index in ((1, 3), (3, 8)):
+        payload = cases.zero_checksum_payload(slice_index, 40, chain_index, 17, 1, 90, ppp=1, ppi=slice_index)
+        cases.packet(slice_index, 40, chain_index, 17, 1, payload, ppp=1, ppi=slice_index,
+                     note="computed UDP checksum zero with the paging term, 0xFFFF sent")
+    cases.packet(2, 40, 6, 30, 0, cases.payload(65535 - 40 - 16), ppp=1, ppi=6,
+                 note="largest IPv4 packet with the PPI octet and the UDP checksum")
     return cases
 
 
@@ -464,7 +532,15 @@ def unpacked_bytes(words, position, length):
     return data[:length], position + count
 
 
-GENERATORS = (directed, errors, eco_paging, eco_checksum, eco_both)
+def directed_eco1():
+    return directed("eco1")
+
+
+def directed_eco2():
+    return directed("eco2")
+
+
+GENERATORS = (directed, errors, directed_eco1, directed_eco2, eco_paging, eco_checksum, eco_both)
 
 
 def main():

@@ -11,10 +11,13 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import make_cases
 from gtpu_model import (
     ChainError, Descriptor, Session, TemplateError, build_chain, build_template, byte_sum, check_template,
-    complement, container_header, egress_chain, encapsulate, get16, long_pdcp_number_header, ones_sum,
+    complement, container_header, encapsulate, get16, long_pdcp_number_header, ones_sum,
     pdcp_number_header, put16, service_class_header, udp_checksum_terms, udp_port_header, verify_packet,
     Chain, FLAG_PT, FLAG_VERSION_1,
 )
+
+ECO1 = make_cases.revision_model("eco1")
+ECO2 = make_cases.revision_model("eco2")
 
 R1_CHAIN = [container_header()]
 R1_SESSION = Session(0x12345678, 0)
@@ -206,7 +209,7 @@ class Encapsulation(unittest.TestCase):
         self.assertEqual(get16(packet, 46), 0xFFFF)
         verify_packet(packet, 0, True)
 
-    def test_ipv4_udp_checksum(self):
+    def test_ipv4_udp_checksum_zero(self):
         plain = build_template("10.0.0.1", "10.0.0.2", prefix=bytes(5))
         marked = build_template("10.0.0.1", "10.0.0.2", prefix=bytes(5), udp_checksum=True)
         chain = build_chain(R1_CHAIN)
@@ -214,10 +217,6 @@ class Encapsulation(unittest.TestCase):
         payload = b"\x5a" * 33
         self.assertEqual(get16(encapsulate(plain, chain, R1_SESSION, descriptor, payload), 31), 0)
         self.assertEqual(get16(encapsulate(marked, chain, R1_SESSION, descriptor, payload), 31), 0)
-        self.assertEqual(get16(encapsulate(plain, chain, R1_SESSION, descriptor, payload, checksum_eco=True), 31), 0)
-        packet = encapsulate(marked, chain, R1_SESSION, descriptor, payload, checksum_eco=True)
-        self.assertNotEqual(get16(packet, 31), 0)
-        verify_packet(packet, 5, False, require_udp_checksum=True)
 
     def test_drop(self):
         packet = encapsulate(r1_template(), build_chain(R1_CHAIN), Session(1, 0, False),
@@ -241,33 +240,84 @@ class Encapsulation(unittest.TestCase):
         self.assertEqual(plain, marked)
 
 
+class Revisions(unittest.TestCase):
+
+    def test_models_come_from_the_patches(self):
+        self.assertIs(make_cases.revision_model("base"), make_cases.gtpu_model)
+        for model in (ECO1, ECO2):
+            self.assertTrue(model.__name__.startswith("gtpu_model_eco"))
+        template = build_template("10.0.0.1", "10.0.0.2", udp_checksum=True)
+        self.assertEqual([m.computes_udp_checksum(template) for m in (make_cases.gtpu_model, ECO1, ECO2)],
+                         [False, False, True])
+
+
 class PagingEco(unittest.TestCase):
 
     def test_r9_container(self):
-        data, extra = egress_chain(build_chain(R1_CHAIN), Descriptor(0, 0, 9, 0, 20, 0, 1, 1), paging_eco=True)
+        data, extra = ECO1.egress_chain(build_chain(R1_CHAIN), Descriptor(0, 0, 9, 0, 20, 0, 1, 1))
         self.assertEqual(data, bytes.fromhex("0200892000000000"))
         self.assertEqual(extra, 0x0100 + 0x8000 + 0x20)
 
     def test_chain_after_container_moves(self):
         chain = build_chain([udp_port_header(0xABCD), container_header(), pdcp_number_header(0x1234)])
-        data, _ = egress_chain(chain, Descriptor(0, 0, 63, 1, 20, 0, 1, 7), paging_eco=True)
+        data, _ = ECO1.egress_chain(chain, Descriptor(0, 0, 63, 1, 20, 0, 1, 7))
         self.assertEqual(data.hex(), "01abcd85" "0200ffe0000000c0" "01123400")
 
     def test_lengths_and_checksum(self):
         chain = build_chain([long_pdcp_number_header(5), container_header()])
         payload = bytes(range(100))
         descriptor = Descriptor(0, 0, 9, 1, 100, byte_sum(payload), 1, 6)
-        packet = encapsulate(r1_template(), chain, R1_SESSION, descriptor, payload, paging_eco=True)
-        self.assertEqual(len(packet), 60 + 16 + 100)
-        self.assertEqual(get16(packet, 4), 20 + 16 + 100)
-        found = verify_packet(packet, 0, True)
-        self.assertEqual((found["ppp"], found["ppi"], found["header_length"]), (1, 6, 76))
+        for model in (ECO1, ECO2):
+            packet = model.encapsulate(r1_template(), chain, R1_SESSION, descriptor, payload)
+            self.assertEqual(len(packet), 60 + 16 + 100)
+            self.assertEqual(get16(packet, 4), 20 + 16 + 100)
+            found = verify_packet(packet, 0, True)
+            self.assertEqual((found["ppp"], found["ppi"], found["header_length"]), (1, 6, 76))
 
     def test_no_container(self):
         chain = build_chain([pdcp_number_header(7)])
         descriptor = Descriptor(0, 0, 9, 1, 20, 0, 1, 6)
         base = encapsulate(r1_template(), chain, R1_SESSION, descriptor, bytes(20))
-        self.assertEqual(encapsulate(r1_template(), chain, R1_SESSION, descriptor, bytes(20), paging_eco=True), base)
+        self.assertEqual(ECO1.encapsulate(r1_template(), chain, R1_SESSION, descriptor, bytes(20)), base)
+
+    def test_ppp_clear(self):
+        chain = build_chain(R1_CHAIN)
+        descriptor = Descriptor(0, 0, 9, 1, 20, 0, 0, 6)
+        base = encapsulate(r1_template(), chain, R1_SESSION, descriptor, bytes(20))
+        self.assertEqual(ECO1.encapsulate(r1_template(), chain, R1_SESSION, descriptor, bytes(20)), base)
+
+
+class ChecksumEco(unittest.TestCase):
+
+    def test_ipv4_udp_checksum(self):
+        plain = build_template("10.0.0.1", "10.0.0.2", prefix=bytes(5))
+        marked = build_template("10.0.0.1", "10.0.0.2", prefix=bytes(5), udp_checksum=True)
+        chain = build_chain(R1_CHAIN)
+        payload = b"\x5a" * 33
+        descriptor = Descriptor(0, 0, 9, 1, 33, byte_sum(payload))
+        self.assertEqual(get16(ECO2.encapsulate(plain, chain, R1_SESSION, descriptor, payload), 31), 0)
+        self.assertEqual(get16(ECO1.encapsulate(marked, chain, R1_SESSION, descriptor, payload), 31), 0)
+        packet = ECO2.encapsulate(marked, chain, R1_SESSION, descriptor, payload)
+        self.assertNotEqual(get16(packet, 31), 0)
+        verify_packet(packet, 5, False, require_udp_checksum=True)
+
+    def test_ipv6_unchanged(self):
+        marked = build_template("2001:db8::1", "2001:db8::2", udp_checksum=True)
+        chain = build_chain(R1_CHAIN)
+        descriptor = Descriptor(0, 0, 9, 1, 20, 0)
+        self.assertEqual(ECO2.encapsulate(marked, chain, R1_SESSION, descriptor, bytes(20)),
+                         encapsulate(marked, chain, R1_SESSION, descriptor, bytes(20)))
+
+    def test_zero_sent_as_ffff(self):
+        template = build_template("10.0.0.1", "10.0.0.2", udp_checksum=True)
+        chain = build_chain(R1_CHAIN)
+        payload = bytearray(20)
+        descriptor = Descriptor(0, 0, 9, 1, 20, 0, 1, 3)
+        payload[18:20] = ECO2.encapsulate(template, chain, R1_SESSION, descriptor, payload)[26:28]
+        descriptor = Descriptor(0, 0, 9, 1, 20, byte_sum(payload), 1, 3)
+        packet = ECO2.encapsulate(template, chain, R1_SESSION, descriptor, payload)
+        self.assertEqual(get16(packet, 26), 0xFFFF)
+        verify_packet(packet, 0, False, require_udp_checksum=True)
 
 
 class ReceiverCheck(unittest.TestCase):
@@ -291,11 +341,11 @@ class ReceiverCheck(unittest.TestCase):
             payload = rng.randbytes(rng.randrange(1, 300))
             descriptor = Descriptor(0, 0, rng.randrange(64), rng.randrange(2), len(payload), byte_sum(payload),
                                     rng.randrange(2), rng.randrange(8))
-            paging, checksum = rng.random() < 0.5, rng.random() < 0.5
+            model = rng.choice((make_cases.gtpu_model, ECO1, ECO2))
             with self.subTest(trial=trial):
-                packet = encapsulate(template, chain, session, descriptor, payload, paging, checksum)
+                packet = model.encapsulate(template, chain, session, descriptor, payload)
                 base = 0 if ipv6 else template[60] - 40
-                found = verify_packet(packet, base, ipv6, ipv6 or bool(checksum and template[61] & 2))
+                found = verify_packet(packet, base, ipv6, model.computes_udp_checksum(template))
                 self.assertEqual(found["teid"], session.teid)
 
     def test_every_term_is_needed(self):
@@ -368,8 +418,8 @@ class RegisterReplay:
 
 class CaseFiles(unittest.TestCase):
     folder = Path(__file__).resolve().parent.parent / "tests" / "cases"
-    options = {"directed": (False, False), "errors": (False, False), "eco1": (True, False),
-               "eco2": (False, True), "eco_both": (True, True)}
+    revisions = {"directed": "base", "errors": "base", "directed_eco1": "eco1", "directed_eco2": "eco2",
+                 "eco1": "eco1", "eco2": "eco2", "eco_both": "eco2"}
 
     def test_files_match_generator(self):
         with tempfile.TemporaryDirectory() as scratch:
@@ -379,8 +429,15 @@ class CaseFiles(unittest.TestCase):
                 self.assertTrue(committed.exists(), f"{committed} is missing")
                 self.assertEqual(committed.read_text(), path.read_text(), f"{path.name} is stale")
 
+    def test_errors_hold_for_every_revision(self):
+        base = list(make_cases.errors().lines())
+        for revision in make_cases.REVISIONS:
+            with self.subTest(revision):
+                self.assertEqual(list(make_cases.errors(revision).lines()), base)
+
     def test_replayed_setup_gives_expected_egress(self):
-        for name, (paging, checksum) in self.options.items():
+        for name, revision in self.revisions.items():
+            model = make_cases.revision_model(revision)
             with self.subTest(name):
                 text = (self.folder / f"{name}.memh").read_text()
                 self.assertTrue(text.startswith("// generated by model/make_cases.py"))
@@ -400,11 +457,10 @@ class CaseFiles(unittest.TestCase):
                     template = replay.templates[slice_index][session.template]
                     check_template(template)
                     chain = replay.chain(slice_index, descriptor.chain)
-                    self.assertEqual(encapsulate(template, chain, session, descriptor, offered, paging, checksum),
-                                     expected)
+                    self.assertEqual(model.encapsulate(template, chain, session, descriptor, offered), expected)
                     ipv6 = template[61] & 1
                     verify_packet(expected, template[60] - (60 if ipv6 else 40), ipv6,
-                                  ipv6 or bool(checksum and template[61] & 2))
+                                  model.computes_udp_checksum(template))
                 self.assertEqual(used, {0, 1, 2, 3})
 
 

@@ -30,18 +30,18 @@
   "bench": {
     "top": "gtpu_encap_tb",
     "files": [
-      "rtl/gtpu_apb.sv",
-      "rtl/gtpu_bank_ram.sv",
-      "rtl/gtpu_counters.sv",
-      "rtl/gtpu_encap.sv",
-      "rtl/gtpu_lookup.sv",
-      "rtl/gtpu_regs.sv",
-      "rtl/gtpu_reset.sv",
-      "tb/gtpu_tb_pkg.sv",
-      "tb/gtpu_encap_tb.sv"
+      "build/eco/eco1/rtl/gtpu_apb.sv",
+      "build/eco/eco1/rtl/gtpu_bank_ram.sv",
+      "build/eco/eco1/rtl/gtpu_counters.sv",
+      "build/eco/eco1/rtl/gtpu_encap.sv",
+      "build/eco/eco1/rtl/gtpu_lookup.sv",
+      "build/eco/eco1/rtl/gtpu_regs.sv",
+      "build/eco/eco1/rtl/gtpu_reset.sv",
+      "build/eco/eco1/tb/gtpu_tb_pkg.sv",
+      "build/eco/eco1/tb/gtpu_encap_tb.sv"
     ],
     "inc": [
-      "tb"
+      "build/eco/eco1/tb"
     ],
     "data": [
       "tests/cases"
@@ -49,12 +49,23 @@
     "seconds": 40,
     "instance": "dut.u_slice0",
     "plusargs": [
+      "+test=directed +directed=tests/cases/directed_eco1.memh",
+      "+test=workload",
+      "+test=hotbank",
+      "+test=backpressure",
+      "+test=backpressure +seed=2",
+      "+test=errors",
+      "+test=config",
+      "+test=config +seed=2",
+      "+test=rstn",
+      "+test=presetn",
+      "+test=registers",
       "+test=directed +directed=tests/cases/eco1.memh"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
-  "model": "model/gtpu_model.py",
+  "model": "build/eco/eco1/model/gtpu_model.py",
   "macros": [
     "fakeram7_64x256",
     "fakeram_256x128",

@@ -81,33 +81,78 @@ foreach name $eco_new_cells {
     $inst setPlacementStatus PLACED
 }
 
-# Only the new cells are legalized: every other placed cell is locked for
-# the duration and released afterwards.
-set locked {}
+file mkdir $work/reports
+
+# Only the given cells are legalized: every other placed cell is locked for
+# the duration and released afterwards. The wires of every net whose pins
+# changed or moved are then routed again.
+proc place_and_route_changes {cells nets} {
+    set block [ord::get_db_block]
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $cells} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach name $nets {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_connect
+    global_route -end_incremental
+    detailed_route -output_drc $::env(ECO_DIR)/reports/eco_route_drc.rpt -bottom_routing_layer M2 \
+        -top_routing_layer M6 -verbose 1
+}
+
+place_and_route_changes $eco_new_cells $eco_touched_nets
+
+# Sizing of the new cells on extracted wires
+# The synthesized gates know nothing of the wires to their loads, and the
+# base is kept as it was signed off, so only the change's own cells may take
+# another size or the faster flavour.
+extract_for_timing $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set kept {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $eco_new_cells} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+    if {[$inst getName] ni $eco_new_cells} {
+        lappend kept [$inst getName]
     }
 }
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+set_dont_touch $kept
+set masters [dict create]
+foreach name $eco_new_cells {
+    dict set masters $name [[[$block findInst $name] getMaster] getName]
 }
+global_route -start_incremental
+repair_timing -setup -setup_margin 10 -sequence {size vt_swap}
+unset_dont_touch $kept
 
-# Wires of every net whose pins changed or moved
-foreach name $eco_touched_nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
+set resized {}
+set resized_nets {}
+foreach name $eco_new_cells {
+    set inst [$block findInst $name]
+    if {[[$inst getMaster] getName] ne [dict get $masters $name]} {
+        lappend resized $name
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend resized_nets [$net getName]
+            }
+        }
     }
 }
-global_connect
-global_route -end_incremental
-
-set reports $work/reports
-file mkdir $reports
-detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
+puts "new cells resized: [llength $resized]"
+place_and_route_changes $resized [lsort -unique $resized_nets]
 
 # Fill as in the flow
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
@@ -117,12 +162,12 @@ check_supplies
 set faults [wiring_faults]
 puts "wiring faults: $faults"
 
-write_db $work/6_eco.odb
-write_def $work/6_eco.def
-write_verilog $work/6_eco.v
+write_db $work/6_final.odb
+write_def $work/6_final.def
+write_verilog $work/6_final.v
 
-# Timing on extracted wires, with no repair
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# Timing on extracted wires
+extract_for_timing $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -1,15 +1,16 @@
 First ECO: with PPP set and a container, load the paging register that steers the chain's second segment, C and the checksum term, and write the raised length octet and the PPI octet.
 --- a/rtl/gtpu_ext.sv
 +++ b/rtl/gtpu_ext.sv
-@@ -40,6 +40,7 @@
+@@ -40,6 +40,8 @@
      logic [4:0]   split;
      logic [4:0]   second_shift;
      logic [7:0]   word_byte [16];
-+    logic [7:0]   raised_byte [CHAIN_BYTES];
++    // Kept whole, so that the late paging select comes after the increment
++    (* keep *) logic [7:0] raised_byte [CHAIN_BYTES];
      logic [7:0]   chain_byte [EXT_BYTES];
  
      // Chain capture
-@@ -62,10 +63,9 @@
+@@ -62,10 +64,9 @@
          ppi <= x1_ppi;
      end
  
@@ -22,7 +23,7 @@ First ECO: with PPP set and a container, load the paging register that steers th
      end
  
      // Chain fields
-@@ -81,6 +81,10 @@
+@@ -81,6 +82,10 @@
          assign word_byte[b] = word[8*b +: 8];
      end
  
@@ -33,7 +34,7 @@ First ECO: with PPP set and a container, load the paging register that steers th
      // Two segments around the container's next-type octet
      assign qfi_place = {1'b0, container, 2'd2};
      assign split = qfi_place + 5'd1;
-@@ -98,6 +102,13 @@
+@@ -98,6 +103,13 @@
              if (x2_present && b == int'(qfi_place)) begin
                  chain_byte[b] = x2_qfi_octet;
              end

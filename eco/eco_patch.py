@@ -537,6 +537,8 @@ def main():
     parser.add_argument("--tcl", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--skip-ports", nargs="*", default=[], help="outputs that only the layout drives, such as scan")
+    parser.add_argument("--isolate-loads", type=int, default=4, help="new loads on one net of the database that get a buffer")
+    parser.add_argument("--isolation-buffer", default="BUFx2_ASAP7_75t_R")
     args = parser.parse_args()
 
     library = read_liberty(args.liberty)
@@ -707,6 +709,33 @@ def main():
         if target != old_net:
             rewires.append((old_inst, pin, old_net, target))
 
+    # A net of the database that the change would load with several new pins
+    # drives them through one new buffer instead, because those nets are often
+    # on the base's own late paths: the first ECO's paging select gained
+    # thirteen loads and its paths slowed by 200 ps.
+    new_loads = defaultdict(list)
+    new_masters = dict(new_cells)
+    created = set(new_nets)
+    for position, (cell, pin, net) in enumerate(connections):
+        if net not in created and pin in library[new_masters[cell]].inputs:
+            new_loads[net].append(position)
+    isolated = 0
+    for net, positions in sorted(new_loads.items()):
+        driver = old.drivers.get(net)
+        if len(positions) < args.isolate_loads or old.constant(net) is not None:
+            continue
+        if driver is not None and driver[0] != "port" and base.masters[driver[0]].startswith("TIE"):
+            continue
+        cell = fresh_name("cell")
+        output = fresh_name("net")
+        new_cells.append((cell, args.isolation_buffer))
+        new_nets.append(output)
+        for position in positions:
+            load_cell, load_pin, _ = connections[position]
+            connections[position] = (load_cell, load_pin, output)
+        connections += [(cell, "A", net), (cell, "Y", output)]
+        isolated += 1
+
     # Gates that drive nothing any more
     load_count = defaultdict(int)
     for net, loads in old.loads.items():
@@ -791,6 +820,7 @@ def main():
         for inst in removed:
             out.write(f"  removed {inst} {base.masters[inst]}\n")
         out.write(f"pins rewired {len(rewires)}\n")
+        out.write(f"nets of the database behind a new buffer {isolated}\n")
         out.write(f"nets touched {len(touched)}\n")
     print(f"eco_patch: {changed_count} endpoints changed, {len(new_cells)} cells added, {len(removed)} removed")
     if unmatched:

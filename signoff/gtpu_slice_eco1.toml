@@ -1,13 +1,13 @@
 # The [frozen] table is written by the ECO run from its patch report, since
-# the gates that it removes depend on the base database.
+# the gates that it removes depend on the database it starts from.
 include = ["signoff/gtpu_slice.limits.toml", "build/eco/eco1/frozen.toml"]
 design = "designs/gtpu_slice_eco1.json"
 
-# Revision with the first ECO (PPI octet), made by `make eco1` on the routed slice
+# Revision with the first ECO (PPI octet), made by `make eco1` on the base's routed slice
 [files]
 synth = "build/eco/eco1/1_synth.v"
-def = "build/eco/eco1/6_eco.def"
-gds = "build/eco/eco1/6_eco.gds"
+def = "build/eco/eco1/6_final.def"
+gds = "build/eco/eco1/6_final.gds"
 
 # The bench runs the slice where it stands in the top, banks included.
 [[macro]]
@@ -53,8 +53,8 @@ load_ff = 5
 [[timing.port]]
 name = "out_*"
 modes = ["func"]
-input_ns = [0.0, 0.48]
-output_ns = [0.0, 0.48]
+input_ns = [0.0, 0.52]
+output_ns = [0.0, 0.52]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
@@ -113,13 +113,7 @@ output_ns = [0.0, 4.5]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-
+# Each change may add 150 cells and move 1,000 in the database it starts from.
 [[goal]]
 figure = "cells_added"
 max = 150

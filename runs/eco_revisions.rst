@@ -1,0 +1,167 @@
+ECO revisions eco1 and eco2 on the release base
+===============================================
+
+The delivered revision now carries both late changes in a chain. ``make
+eco1`` applies the first change (PPI octet) to the base's routed slice, and
+``make eco2`` applies the second (computed IPv4 UDP checksum) to eco1's
+routed slice, with eco1's RTL as its starting point. Each revision's top is
+the base top's routed database with that revision's slice views and layout
+in the four slice instances (``make eco1-top``, ``eco2-top``). These runs
+started from the release build of commit ``51dfbf6``, not from a fresh
+base, because the base is being rebuilt. Its slice SDC still had the 480 ps
+egress budget, so the runs used that budget too.
+
+The bench of each revision runs every run of the base's list with its
+reference model patched like the RTL (``eco/*_model.patch`` on copies of
+``tb/`` and ``model/``), plus the change's own directed cases.
+
+The first ECO missed setup by 276 ps
+------------------------------------
+
+The first whole sign-off of eco1 failed only ``slack`` (and ``record``,
+which has no row for the revision yet)::
+
+    FAIL  slack        35 of 36 items passed, 666 s
+            fail setup/func/SS: -0.27638 ns (at least 0), u_ext.paging$_DFF_P_/QN to u_ext.x3_chain[7]$_DFF_P_/D; 21 of 15140 endpoints miss, by 1.655 ns in all
+
+Two things added up. Synthesis had folded the raised length octet into the
+byte's select as an increment whose carry-in was the paging select, so six
+new OR gates rippled behind the latest signal of ``u_ext``. The patch also
+took its paging terms from the base's own select tree: the paging flop's
+output gained 8 loads and the select net ``_20622_`` gained 13, which slowed
+the base's paths through that tree by about 200 ps. The patch script's own
+timing report had not shown this, because its extraction never reached the
+timer.
+
+We made three changes. The raised bytes are kept whole in the RTL patch
+(``(* keep *)``), so the increment works on the chain word and the paging
+select only picks its result. A net of the database that would gain four or
+more new loads now drives them through one new buffer (14 nets in eco1).
+After routing, the new cells alone may be sized or swapped to LVT on
+extracted wires, the base cells being held, and the resized cells are
+placed and routed again (3 swaps in eco1). The ECO's timing report now
+reads the extraction through the timer.
+
+================================  ==============  =============  ===========
+Figure (sign-off)                 eco1, first     eco1, final    eco2 on
+                                  try                            eco1
+================================  ==============  =============  ===========
+Cells added (limit 150)           106             128            2
+Cells removed                     32              26             0
+Cells moved (limit 1,000)         0               0              0
+Nets rerouted                     266             292            7
+Setup WNS at SS                   -276.4 ps       +10.9 ps       +9.6 ps
+Hold WNS at FF                    +14.9 ps        +14.9 ps       +14.9 ps
+================================  ==============  =============  ===========
+
+The base signed off at +11.2 ps setup and +14.9 ps hold. eco2 needs no new
+cone: one OR of ``x3_ipv6`` and ``x3_spare`` on the routed select net
+``net1690``, moved to 21 pins, gives all 48 changed checksum bits, plus one
+inverter. Neither change adds a flop, so no new flop had to join a clock
+leaf or a scan chain. The patch script still stops on a register that the
+database lacks.
+
+Proofs and benches
+------------------
+
+Both routed netlists were proved equal to their patched RTL by the
+equivalence checker (``make eco1-equiv``, ``eco2-equiv``, scan held off):
+eco1 against base plus the first patch, eco2 against base plus both. Each
+took under a minute. As a check of the check, eco1's netlist against eco2's
+RTL ended ``NOT-EQUIVALENT (exit 1)``.
+
+All twelve runs of each revision's bench passed in the project's simulator
+(``make eco1-bench``, ``eco2-bench``). The cycle counts of the random runs
+are the same on both revisions, for example 38,549 for ``workload`` and
+79,163 for ``rstn``. The revision's bench failed 41 times on the base RTL in
+the workload run, the base bench failed 41 times on eco1's RTL, and eco1's
+bench failed on eco2's RTL, so the random runs do reach both changes. The
+model's self-test (39 tests) passes, and it failed 57 times when the paging
+term of the first model patch was cut.
+
+The gate-level bench (``make eco1-gatesim``, ``eco2-gatesim``) passed on
+the top's synthesized and final netlists with the revision's slice beside
+them, for the revision's directed run, the change's directed cases and the
+register run, 11 to 38 s each.
+
+Own checks
+----------
+
+================================  ===================  ===================
+Check                             eco1                 eco2
+================================  ===================  ===================
+Scan shift, slice and top         pass (4 and 20       pass
+                                  chains)
+Clock spread, slice, SS           port spread 8.7 ps   same
+Clock spread, top, SS             fails: top port      same
+                                  registers 32.9 ps
+                                  from the common mean
+Flat timing, func at SS           -534.4 ps setup,     -57.2 ps setup,
+                                  -401.0 ps hold       +36.3 ps hold
+                                  (first check)        (current check)
+Gate-level bench                  6 of 6 pass          6 of 6 pass
+================================  ===================  ===================
+
+The top's clock spread fails as it does on the base, whose top is the same
+database (33.1 ps on the release layout). eco1's flat timing ran with the
+check as it stood then, which read the base the same way (-534.0 and
+-400.9 ps). The rewritten check, run on eco2 against the ``--only`` slack
+runs of both levels, misses only on ``in3_desc_data[0]`` into ``u_slice3``
+at SS, the path on which the top's own sign-off misses too (below); its
+other three sessions pass.
+
+The slice's scan check runs on the routed database here, where the tree has
+resized the clock gates, so it reads the models of every clock gate size and
+flavour.
+
+Sign-off runs
+-------------
+
+eco1 had one whole sign-off, on the first try's database, which gave 28
+passes and failed ``slack`` and ``record`` as above. DRC, LVS, IR drop,
+power, coverage, mutants and the gate-level bench all passed then. The
+final database differs from it by 22 more cells added, 6 fewer removed and
+the nets routed again around them.
+The final eco1 database and eco2 were judged with ``--only``:
+
+================================  ==========================================
+Run                               Result
+================================  ==========================================
+eco1 slice, final                 frozen, slack, design, bench, equiv, rtl
+                                  and placement pass
+eco2 slice                        design, bench, frozen, equiv, rtl, slack and
+                                  placement pass
+eco1 top                          design and bench pass; levels fails, since
+                                  no whole run has judged the final eco1 GDS
+eco2 top                          design, bench and macros pass; slack fails
+                                  as the base top does (see below)
+================================  ==========================================
+
+Both tops' ``frozen`` check ends in an error, ``frozen.start is the final
+layout itself``: the top's DEF is a copy of the one it starts from, and the
+sign-off refuses to compare a layout with itself, so its cells added and
+moved are not measured there either. The copy itself is the proof that
+nothing of the top moved.
+
+eco2's top misses setup by 62.3 ps at SS on ``in3_desc_data[0]`` into
+``u_slice3``, where the release top missed by 54.4 ps on the egress readys
+and by 46.3 ps on that same input. The slice views written now from the
+release base itself, with the same script, give the same clock-tree arcs as
+the revision's (287.0 ps against 308.5 ps in the release views), so the
+shift comes from writing the views again, not from the change. The top's
+configuration as committed now, which gives the slice instances no derate of
+the top's own, reads the same -62.3 ps, because this path ends at the
+slice's pin. The top closure that is under way changes the top's layout
+itself, so these top figures hold for the release top only.
+
+What is open
+------------
+
+* No whole sign-off of eco1's final database, of eco2, or of either top.
+  Until the slice runs pass, each top's ``levels`` check fails.
+* ``record`` needs rows for the four revision configurations in
+  ``runs/signoff.csv`` (``--record``).
+* The tops' ``frozen`` check cannot run on an unchanged top.
+* The committed slice configurations of both revisions take the base's new
+  520 ps egress budget, which these runs, made on the 480 ps release base,
+  did not judge.

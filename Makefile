@@ -172,6 +172,7 @@ clean-slice:
 # Top level
 include flow/encap.mk
 include eco/eco.mk
+include flow/handoff.mk
 include ci.mk
 -include scripts/checks.mk
 include signoff.mk

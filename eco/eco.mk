@@ -40,6 +40,7 @@ SIGNOFF_ECO_STEPS = $(foreach revision,$(ECO_REVISIONS), \
     "$(eco-name-$(revision)) top:$(MAKE) $(revision)-top" \
     "$(eco-name-$(revision)) slice sign-off:$(MAKE) signoff-level SIGNOFF_CONFIG=signoff/gtpu_slice_$(revision).toml" \
     "$(eco-name-$(revision)) top sign-off:$(MAKE) signoff-level SIGNOFF_CONFIG=signoff/gtpu_encap_$(revision).toml" \
+    "$(eco-name-$(revision)) top unchanged:$(MAKE) $(revision)-top-frozen" \
     "$(eco-name-$(revision)) scan shift:$(MAKE) $(revision)-scan" \
     "$(eco-name-$(revision)) clock spread:$(MAKE) $(revision)-clocks" \
     "$(eco-name-$(revision)) flat timing:$(MAKE) $(revision)-flat" \

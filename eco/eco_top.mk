@@ -41,3 +41,17 @@ $(ECO_DIR)/%/top/6_final.gds: $(ECO_DIR)/%/top/6_final.def $(ECO_DIR)/%/6_final.
 	klayout -zz -rd design_name=gtpu_encap -rd in_def=$< -rd cell_files="$(SLICE_CELL_GDS)" \
 	    -rd block_files=$(ECO_DIR)/$*/6_final.gds -rd allow_empty='fake.*' -rd out_file=$@ \
 	    -rd tech_file=$(@D)/stream/asap7.lyt -r flow/encap/stream.py 2>&1 | tee $(ECO_DIR)/$*/logs/top_gds.log
+
+# The top of a revision is the base top, unchanged. The sign-off's frozen
+# check refuses a start that equals the final layout, so this stands in: the
+# revision's top DEF must be the base top's, with no cell added or moved.
+.PHONY: $(addsuffix -top-frozen,$(ECO_REVISIONS))
+$(addsuffix -top-frozen,$(ECO_REVISIONS)): %-top-frozen: $(ECO_DIR)/%/top/6_final.def
+	python3 eco/eco_count.py $(ECO_TOP_BASE)/6_final.def $< > $(ECO_DIR)/$*/top/cells.txt
+	grep '^FIGURE' $(ECO_DIR)/$*/top/cells.txt
+	grep -qx 'FIGURE eco_cells_added 0' $(ECO_DIR)/$*/top/cells.txt
+	grep -qx 'FIGURE eco_cells_moved 0' $(ECO_DIR)/$*/top/cells.txt
+	grep -qx 'FIGURE eco_cells_removed 0' $(ECO_DIR)/$*/top/cells.txt
+	grep -qx 'FIGURE eco_cells_resized 0' $(ECO_DIR)/$*/top/cells.txt
+	cmp $(ECO_TOP_BASE)/6_final.def $<
+	@echo "CHECK PASS"

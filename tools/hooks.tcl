@@ -21,3 +21,10 @@ proc keep_nets_on_layers {layers nets} {
 proc extract_for_timing {rules} {
     extract_parasitics -for_timing -ext_model_file $rules
 }
+
+# Gate inputs that carry one signal timed one at a time, as the sign-off's
+# timer does. By default the tool takes them as switching together, which
+# read some of the slice's paths up to 31 ps apart from the sign-off.
+proc time_inputs_singly {} {
+    set_joint_inputs 0
+}

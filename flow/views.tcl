@@ -33,6 +33,7 @@ write_spef $views/gtpu_slice_$corner_name.spef
 # the first one, the registers' clock latencies came out about 90 ps short of
 # the sign-off's, and the top balanced its tree to the short figure.
 extract_for_timing $platform/rcx_patterns.rules
+time_inputs_singly
 
 # Constraints without the port driver
 # write_timing_model would count the clock port's driving cell into every arc

@@ -50,34 +50,99 @@ remove_fillers
 global_route -start_incremental
 source $work/patch.tcl
 
-# New cells start at the centre of the pins they connect to.
+# Seed placement of the new cells
+# Each new cell goes to the mean of the centres of its nets, taken over their
+# other pins. New cells count once they have a place, and the means are taken
+# again over several rounds. Seeding from placed cells alone left a cell whose
+# neighbours were all new (an inverter behind a new buffer) at the core's
+# corner, 100 um from its loads, and dragged its whole cone there.
+set seed_rounds 30
+set seed_net_limit 64
+set seed_settled [expr {[$block getDbUnitsPerMicron] / 10}]
+set position [dict create]
+set cell_nets [dict create]
 foreach name $eco_new_cells {
-    set inst [$block findInst $name]
-    set x 0
-    set y 0
-    set count 0
-    foreach iterm [$inst getITerms] {
+    set nets {}
+    foreach iterm [[$block findInst $name] getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
             continue
         }
-        foreach other [$net getITerms] {
-            set owner [$other getInst]
-            if {[$owner getPlacementStatus] in {NONE UNPLACED}} {
-                continue
-            }
-            lassign [$owner getLocation] owner_x owner_y
-            incr x $owner_x
-            incr y $owner_y
-            incr count
+        if {[llength [$net getITerms]] > $seed_net_limit} {
+            continue
         }
+        lappend nets $net
     }
-    if {$count > 0} {
-        $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
+    dict set cell_nets $name [lsort -unique $nets]
+}
+
+for {set round 0} {$round <= $seed_rounds} {incr round} {
+    set moved 0
+    foreach name $eco_new_cells {
+        set x 0.0
+        set y 0.0
+        set count 0
+        foreach net [dict get $cell_nets $name] {
+            set net_x 0.0
+            set net_y 0.0
+            set pins 0
+            foreach other [$net getITerms] {
+                set owner [$other getInst]
+                set owner_name [$owner getName]
+                if {$owner_name eq $name} {
+                    continue
+                }
+                if {[dict exists $position $owner_name]} {
+                    lassign [dict get $position $owner_name] owner_x owner_y
+                } elseif {[$owner getPlacementStatus] ni {NONE UNPLACED}} {
+                    lassign [$owner getLocation] owner_x owner_y
+                } else {
+                    continue
+                }
+                set net_x [expr {$net_x + $owner_x}]
+                set net_y [expr {$net_y + $owner_y}]
+                incr pins
+            }
+            foreach bterm [$net getBTerms] {
+                set box [$bterm getBBox]
+                set net_x [expr {$net_x + [$box xCenter]}]
+                set net_y [expr {$net_y + [$box yCenter]}]
+                incr pins
+            }
+            if {$pins > 0} {
+                set x [expr {$x + $net_x / $pins}]
+                set y [expr {$y + $net_y / $pins}]
+                incr count
+            }
+        }
+        if {$count == 0} {
+            continue
+        }
+        set point [list [expr {$x / $count}] [expr {$y / $count}]]
+        if {[dict exists $position $name]} {
+            lassign [dict get $position $name] old_x old_y
+            set moved [expr {max($moved, abs($old_x - [lindex $point 0]) + abs($old_y - [lindex $point 1]))}]
+        } else {
+            set moved inf
+        }
+        dict set position $name $point
+    }
+    if {$round > 0 && $moved < $seed_settled} {
+        break
+    }
+}
+puts "seed placement: [dict size $position] of [llength $eco_new_cells] new cells placed by their nets after $round rounds"
+
+set core [$block getCoreArea]
+foreach name $eco_new_cells {
+    set inst [$block findInst $name]
+    if {[dict exists $position $name]} {
+        lassign [dict get $position $name] x y
     } else {
-        lassign [[$block getCoreArea] ll] core_x core_y
-        $inst setLocation $core_x $core_y
+        set x [expr {([$core xMin] + [$core xMax]) / 2}]
+        set y [expr {([$core yMin] + [$core yMax]) / 2}]
     }
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
     $inst setPlacementStatus PLACED
 }
 
@@ -121,6 +186,7 @@ extract_for_timing $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
+time_inputs_singly
 
 set kept {}
 foreach inst [$block getInsts] {
@@ -167,8 +233,33 @@ write_def $work/6_final.def
 write_verilog $work/6_final.v
 
 # Timing on extracted wires
+# Gate inputs are timed one at a time, as the sign-off times them. A miss of
+# setup, hold, slew or capacitance, or a wiring fault, fails the step: the
+# outputs are then renamed, so that make neither keeps nor builds on them.
 extract_for_timing $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
+time_inputs_singly
 report_stage 6_eco
+report_check_types -max_slew -max_capacitance -violators
+
+set setup_slack [sta::worst_slack -max]
+set hold_slack [sta::worst_slack -min]
+set slew_misses [sta::max_slew_violation_count]
+set capacitance_misses [sta::max_capacitance_violation_count]
+puts [format "eco result: setup %.1f ps, hold %.1f ps, slew misses %d, capacitance misses %d, wiring faults %d" \
+    $setup_slack $hold_slack $slew_misses $capacitance_misses $faults]
+
+set misses {}
+if {$setup_slack < 0} { lappend misses [format "setup %.1f ps" $setup_slack] }
+if {$hold_slack < 0} { lappend misses [format "hold %.1f ps" $hold_slack] }
+if {$slew_misses > 0} { lappend misses "$slew_misses slew misses" }
+if {$capacitance_misses > 0} { lappend misses "$capacitance_misses capacitance misses" }
+if {$faults > 0} { lappend misses "$faults wiring faults" }
+if {[llength $misses]} {
+    foreach suffix {odb def v} {
+        file rename -force $work/6_final.$suffix $work/6_final.$suffix.failed
+    }
+    flow_fail "ECO $eco misses [join $misses {, }]"
+}

@@ -154,6 +154,60 @@ the top's own, reads the same -62.3 ps, because this path ends at the
 slice's pin. The top closure that is under way changes the top's layout
 itself, so these top figures hold for the release top only.
 
+On the rebuilt base, eco1 missed setup by 623 ps
+-------------------------------------------------
+
+The base was rebuilt with the 520 ps egress budget and an LVT port buffer,
+and signs off at +10.7 ps setup (SS) and +16.0 ps hold (FF). On it ``make
+eco1`` added 138 cells and moved none, but its slice failed ``slack`` and
+``electrical``::
+
+    fail setup/func/SS: -0.62289 ns (at least 0), u_ext.word[32]$_DFF_P_/QN to u_ext.x3_chain[37]$_DFF_P_/D; 6 of 15140 endpoints miss, by 2.877 ns in all
+    fail slew/func/SS: 8 pins over; worst eco_eco1_cell77/B1 0.4587 ns (at most 0.32), _35318_/A2 0.454 ns (at most 0.32)
+
+The cause was the seed placement of the new cells. Each new cell was put at
+the mean of the placed pins on its nets, and a cell with no placed
+neighbour went to the core's lower left corner. On this base the patch
+gives ``word[32]``'s net a new buffer (``eco_eco1_cell251``) with a new
+inverter behind it (``eco_eco1_cell71``), and every pin of the inverter's
+nets is new. The inverter was placed at (0.9, 0.3) um while its loads stand
+between 55 and 122 um to the right, and the buffer and the cells after it
+were drawn towards it, so the nets of the path carried 7 to 29 fF. The same
+synthesized cells meet timing once they are placed near their loads, so the
+cone's logic is not at fault. Nor is the repair's last row: the rows
+before ``final`` leave out the ends that the repair had set apart
+(RSZ-9934), so their -13.7 ps was the slack of the other ends. The six far
+ends, 650 ps behind, were never within reach of sizing.
+
+New cells are now seeded from the centres of their nets, new cells included
+once they have a place, over rounds until no cell moves by more than
+0.1 um (12 rounds in eco1). Nets of more than 64 pins are left out of the
+means. The ECO script now times gate inputs one at a time, as the sign-off
+does, and fails the make step on a miss of setup, hold, slew or
+capacitance, or on a wiring fault, with the layout renamed to
+``6_final.*.failed``. With the old seed placement it stopped with ``FLOW
+FAIL: ECO eco1 misses setup -636.8 ps, 8 slew misses``.
+
+================================  ==============  =============  ===========
+Figure (sign-off, --only)         eco1, before    eco1, after    eco2 on
+                                                                 eco1
+================================  ==============  =============  ===========
+Cells added (limit 150)           138             138            2
+Cells removed                     25              25             0
+Cells moved (limit 1,000)         0               0              0
+Setup WNS at SS                   -622.9 ps       +11.0 ps       +10.2 ps
+Hold WNS at FF                    +11.4 ps        +12.5 ps       +12.5 ps
+Worst slew at SS (limit 320 ps)   458.7 ps        287.5 ps       287.5 ps
+ECO script's own setup, hold      -652.4, +11.9   +10.1, +13.1   +10.1, +13.1
+================================  ==============  =============  ===========
+
+Both revisions were proved equal to their patched RTL (``make eco1-equiv``,
+``eco2-equiv``). The runs after the fix were judged with ``--only
+slack,electrical,frozen``, which passed for both. The legalizer still moves
+87 of eco1's new cells by up to 15 um, since the seeds gather where their
+cones meet. The bench, the tops and the whole sign-off were not run again on
+the rebuilt base.
+
 What is open
 ------------
 
@@ -162,6 +216,5 @@ What is open
 * ``record`` needs rows for the four revision configurations in
   ``runs/signoff.csv`` (``--record``).
 * The tops' ``frozen`` check cannot run on an unchanged top.
-* The committed slice configurations of both revisions take the base's new
-  520 ps egress budget, which these runs, made on the 480 ps release base,
-  did not judge.
+* On the rebuilt base (520 ps egress budget) both slices were judged only
+  for ``slack``, ``electrical`` and ``frozen``.

@@ -36,7 +36,74 @@ Scan shift          every data port                       4.5 ns of 10 ns
 ==================  ====================================  ==============
 
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on
-each output.
+each output. In the SDC a port delay counts from one register near the mean
+of the top's own registers (the sign-off's ``at_mean_arrival`` helper), so
+the SDC of each mode sources that helper from the sign-off installation;
+its effective form, with the reference register resolved, is written by the
+sign-off's timing step for each mode and corner.
+
+Clock insertion
+---------------
+
+The figures are the mean clock arrival at the registers in the release
+run's sign-off, from the clock pin, with extracted wires and no derate. A
+slice's figure counts from its own clock pin.
+
+==============================  =========  =========  =========
+Clock pin                       SS         TT         FF
+==============================  =========  =========  =========
+``clk`` of ``gtpu_encap``       514 ps     383 ps     309 ps
+``pclk`` of ``gtpu_encap``      189 ps     139 ps     110 ps
+``clk`` of ``gtpu_slice``       292 ps     215 ps     171 ps
+==============================  =========  =========  =========
+
+Inside the top the slices' clock pins are held about 20 ps later than the
+tree alone would put them, so that the slices' registers trail the top's
+own by about that much (within the 30 ps that the port registers may lie
+from their common mean). The egress readys have the least slack of the
+ports, and this gives them part of the egress data's.
+
+Hand-off views
+--------------
+
+``make handoff`` writes one folder for each delivered revision (the base
+and ``eco2``) and level under ``build/handoff``, with a checksum list:
+
+==================================  ===========================================================
+File                                Contents and how it was made
+==================================  ===========================================================
+``LEVEL.gds``                       the layout stream: the router's DEF merged with the kit's
+                                    cells (and, for the top, the slice's own stream in each
+                                    slice instance); the SRAM macros are empty cells
+``LEVEL.lef``                       the abstract, written from the routed database with the
+                                    occupied layers blocked
+``LEVEL_ss.lib``, ``_tt``, ``_ff``  timing views from the routed database with extracted
+                                    wires, one corner a session, from the SDC without its
+                                    port driver; the arcs carry the level's own 5% derates
+``LEVEL_ss.spef``, ``_tt``, ``_ff`` extracted parasitics (one set of RC rules serves every
+                                    corner in this kit)
+``LEVEL.v``                         the routed netlist without fill and tap cells
+``LEVEL.func.sdc``, ``.shift.sdc``  the constraints of each mode
+==================================  ===========================================================
+
+A user of the top's Liberty view must give its instance no further derate,
+as the top's own constraints do for the slices.
+
+Supplies
+--------
+
+VDD and VSS enter the top on its M7 straps, which are its supply pins:
+0.544 um wide, 5.4 um apart over the slices and 21.6 um apart east of them.
+The slice's supply pins are its M6 straps, 0.288 um wide and 4.32 um apart,
+which the top joins with 4 x 7 V6 arrays under every M7 strap.
+
+Estimates
+---------
+
+The SRAM macros of both levels have a typical view only, with no layout.
+Paths through them carry a 10% derate, and every power and IR-drop figure,
+and the macros' share of each timing view, rest on those views and are
+estimates.
 
 Resets
 ------

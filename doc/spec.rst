@@ -286,5 +286,8 @@ change ORs the spare flag into the select of the computed checksum.
 No spare cells are placed. The slice starts at 46% and ends near 50% after
 routing, so the changes' few gates find free sites beside their logic. Each
 change is kept as an RTL patch in ``eco/`` with a script that applies it to
-the routed database. The dry runs on the routed slice added 106 and 2 cells
-and moved none.
+the routed database. The second change starts from the first one's routed
+database. On the released base the first change adds 138 cells and the
+second 2, and neither moves a base cell. Each new cell is first put at the
+centre of its nets, counting other new cells once they have a place, since
+a cell whose nets hold only new cells otherwise lands at the core's corner.

@@ -125,3 +125,39 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - router clean (sign-off ``routing``)
      - see record
+   * - `release_closure <release_closure.rst>`_
+     - ``gtpu_slice``
+     - whole sign-off and ``--release``, clean checkout, SIGNOFF PASS
+     - +10.7
+     - 0
+     - +16.0 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 4,916
+   * - `release_closure <release_closure.rst>`_
+     - ``gtpu_encap``
+     - whole sign-off, clean checkout, SIGNOFF PASS
+     - +13.0
+     - 0
+     - +11.6 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 2,616 own
+   * - `eco_revisions <eco_revisions.rst>`_
+     - ``gtpu_slice``
+     - ``eco1`` on the rebuilt base: a new cell seeded at the core's corner (failed)
+     - -622.9
+     - see record
+     - +11.4 (FF)
+     - routed
+     - not judged
+     - see record
+   * - `eco_revisions <eco_revisions.rst>`_
+     - ``gtpu_slice``
+     - ``eco2`` on ``eco1``, release: whole sign-off, SIGNOFF PASS
+     - +10.2
+     - 0
+     - +12.5 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 4,926

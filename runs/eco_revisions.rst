@@ -208,13 +208,39 @@ slack,electrical,frozen``, which passed for both. The legalizer still moves
 cones meet. The bench, the tops and the whole sign-off were not run again on
 the rebuilt base.
 
+Release runs
+------------
+
+The revisions were built again on the release base (commit ``abbc258`` of
+the ECO scripts, 4 threads) and judged as a release. The base's routed
+slice and top come from the release build of ``f622d79``.
+
+==============================  ==============  ==============
+Check                           ``eco1``        ``eco2``
+==============================  ==============  ==============
+cells added, moved (slice)      138, 0          2, 0
+equivalence to patched RTL      EQUIVALENT      EQUIVALENT
+whole bench (every run)         pass            pass
+slice whole sign-off            not finished    SIGNOFF PASS
+top whole sign-off              not finished    killed (memory)
+top unchanged (own check)       pass            pass
+scan shift, gate-level bench    pass            pass
+clock spread                    pass            not finished
+flat timing                     not finished    not finished
+==============================  ==============  ==============
+
+``eco2``'s slice reads setup +10.2 ps at SS and hold +12.5 ps at FF, IR
+drop 0.56%. The first slice sign-offs of both revisions, and the whole
+sign-off of ``eco2``'s top, were killed by the kernel for memory while
+other sign-offs ran beside them; ``eco2``'s slice passed when run again.
+The tops' ``frozen`` check stood open under its ``tool:`` row, since the
+sign-off refuses a start equal to the final layout; ``make ecoN-top-frozen``
+stands in and passed on both (no cell added, removed, resized or moved).
+
 What is open
 ------------
 
-* No whole sign-off of eco1's final database, of eco2, or of either top.
-  Until the slice runs pass, each top's ``levels`` check fails.
-* ``record`` needs rows for the four revision configurations in
-  ``runs/signoff.csv`` (``--record``).
-* The tops' ``frozen`` check cannot run on an unchanged top.
-* On the rebuilt base (520 ps egress budget) both slices were judged only
-  for ``slack``, ``electrical`` and ``frozen``.
+* ``eco2``'s top has no finished whole sign-off, so the delivered revision
+  is not signed off at the top.
+* Flat timing of both revisions and the clock spread of ``eco2`` did not
+  finish.

@@ -11,41 +11,44 @@ and the counters.
 
 ![The routed top level: four slices on the west edge, the spine and the session banks in the foot of the L](doc/images/layout.png)
 
-The design is **not signed off**. The table below and `signoff/pending` say
-what is met and what is open.
+Both levels of the base revision are signed off (**SIGNOFF PASS**) from a
+clean checkout, and every project check passes on it. Of the ECO revision
+(`eco2`, both late changes) the slice is signed off; its top is not, since
+its whole sign-off did not finish. See "What is open" below, and
+`signoff/pending`.
 
 ## Targets and results
 
-Figures come from the release run of commit `f26705e` (build and slice
-sign-off) and `c3e229f` (top sign-off, same RTL and layout, the bench's APB
-driver changed), rebuilt from a clean checkout with `make signoff`, unless
-the row names another run. Records are in `runs/`.
+Base figures come from the release run on a clean checkout of commit
+`f622d79` (build of both levels, the slice's and the top's whole sign-off
+and their `--release` runs, and the project's checks). The slice's first
+whole sign-off ran on the clean build of `6d583e0`, whose slice inputs are
+the same. ECO figures come from the revisions' runs on that base, at
+commit `abbc258`. Records are in `runs/`, the release run's in
+`runs/release_closure.rst`.
 
-| Target | Limit | Slice (`gtpu_slice`) | Top (`gtpu_encap`) |
-| --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0 | +11.2 ps | **-54.4 ps** (egress readys into the slices, open) |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +14.9 ps | +11.2 ps |
-| Scan shift at 100 MHz (`shift` mode) | slack >= 0 | +4.9 ns setup, +14.9 ps hold | +76.7 ps setup, +11.2 ps hold |
-| Port budgets (355 ps `in*`, 445 ps `out*`, 4.5 ns APB) | sign-off `sdc` | partition budgets, pass | pass |
-| Port registers around the mean clock arrival | 30 ps | 9.5 ps | 7.1 ps |
-| Clock slew at registers (TT) | 60 ps | 36.5 ps | 32.5 ps |
-| SLVT share of cells | 25% | 0% | 0% |
-| Utilization at the start of the partition | 46% | 46.5% (50.5% routed) | not a partition |
-| Channels between slices | 12 um | | 5.94, 6.48, 5.94 um |
-| Outline | L around the north-east notch | 200.448 x 104.22 um | 451.0 x 435.24 um box, L of 147,223 um2 |
-| Routing layers | M6 slice, M7 top | M6 | M7 |
-| Static IR drop (TT, workload) | 2.0% slice, 1.0% top | 0.56% | **2.40% on VDD, 2.11% on VSS** (open; after the grid fix of `15f95a3`) |
-| Session lookup, request to context | 10 cycles | | 6 cycles (`make check-latency`) |
-| Egress efficiency, sustained workload | 99% | | 100.00% (bench `workload`) |
-| Cells after synthesis | 52,000 and 32,000 (ceilings) | 22,287 | 10,552 own |
-| DRC (kit deck, beyond stock rules) and LVS | none | 0 markers, LVS pass | 0 markers, LVS pass |
-| Coverage (lines, branches) | 90% | 99.2%, 98.2% | 99.1%, 98.4% |
-| Mutants caught (all, control) | 85%, 70% | 96.7%, 95.0% | 96.7%, 80.0% |
-| First ECO: cells added, moved | 150, 1,000 | 106, 0 (`make eco1` on the release base) | |
-| Second ECO: cells added, moved | 150, 1,000 | 2, 0 (`make eco2`) | |
-| Power (TT, workload, SRAM views typical only: estimate) | none | 48.8 mW | 221.4 mW, each slice at its own 48.8 mW |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** | SIGNOFF FAIL in the release run (slack, IR); with both misses listed, OPEN |
-
+| Target | Limit | Slice, base | Top, base | Slice, `eco2` | Top, `eco2` |
+| --- | --- | --- | --- | --- | --- |
+| Setup at SS, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0 | +10.7 ps | +13.0 ps | +10.2 ps | not finished (see below) |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +16.0 ps | +11.6 ps | +12.5 ps | not finished |
+| Scan shift at 100 MHz (`shift` mode) | slack >= 0 | +4.94 ns setup, +16.0 ps hold | +105.3 ps setup, +11.6 ps hold | | |
+| Port budgets (355 ps `in*`, 445 ps `out*`, 4.5 ns APB) | sign-off `sdc` | partition budgets, pass | pass | | |
+| Port registers around the common mean, both levels | 30 ps | 11.7 ps (own) | 10.4 ps top, 13.5 ps slices (`make check-clocks`, SS) | | |
+| Clock slew at registers (TT) | 60 ps | 36.2 ps | 34.8 ps | | |
+| Outline | 20,900 and 196,300 um2 | 200.448 x 104.22 um (20,891 um2) | 451.0 x 435.24 um box, L of 147,223 um2 | frozen | frozen |
+| Routing layers | M6 slice, M7 top | M6 | M7 | | |
+| Static IR drop (TT, workload) | 2.0% slice, 1.0% top | 0.56% | 0.35% | | |
+| Whole design: placed cells (no fill or taps) | about 120,000 | 30,630 a slice | 142,852 (four slices and the top's 20,332); 98,507 logic cells after synthesis | | |
+| Whole design: SRAM macros | 32 | 7 a slice | 32 (28 in the slices, 4 banks) | | |
+| Session lookup, request to context | 10 cycles | | 6 cycles (`make check-latency`) | | |
+| Egress efficiency, sustained workload | 99% | | 100.00% (bench `workload`) | | |
+| Cells after synthesis | 52,000 and 32,000 (ceilings) | 21,996 | 10,552 own | | |
+| DRC (kit deck, beyond stock rules) and LVS | none | 0 markers, LVS pass | 0 markers, LVS pass | | |
+| Coverage (lines, branches) | 90% | 99.2%, 98.2% | 99.1%, 98.4% | | |
+| Mutants caught (all, control) | 85%, 70% | 100%, 100% | 96.7%, 80.0% | | |
+| Late changes: cells added, moved | 150, 1,000 each | | | 138, 0 (`eco1` on the base); 2, 0 (`eco2` on `eco1`) | 0, 0 (`make eco2-top-frozen`) |
+| Power (TT, workload, SRAM views typical only: estimate) | none | 49.0 mW | 221.9 mW, each slice at its own 49.0 mW | | |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (`--release` too) | **SIGNOFF PASS** | **SIGNOFF PASS** | **not signed off**: the whole run was killed for memory twice |
 
 ## Layout of the repository
 
@@ -73,7 +76,8 @@ command `signoff`, which judges every level.
 | --- | --- |
 | `make ci` | the test command: model self-test, bench and mutants, slice flow through global placement, equivalence, early sign-off of both levels, floorplan and scan targets, check benches |
 | `make place`, `make encap` | the slice, or the top, through placement |
-| `make signoff` | every level from a clean checkout to GDS, and the whole sign-off |
+| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of both levels and both ECO revisions, and the project's checks |
+| `make handoff` | the hand-off views of the base and the delivered revision at both levels, in `build/handoff` |
 
 `build/` holds every result and is never committed.
 
@@ -93,45 +97,55 @@ the rest, and each was seen to fail on a bad input.
 | --- | --- | --- |
 | Floorplan and scan targets | `make ci-targets`, `make encap-targets` | start utilization, macro keep-outs and orientation, pin sides, chains traced whole, routing layers, SLVT share |
 | Scan shift | `make check-scan` | a shift through every chain at gate level, against its traced length and polarity |
-| Clock spread | `make check-clocks` | insertion, skew and the port registers' spread around the mean, at SS and FF |
-| Flat timing | `make check-flat` | setup and hold of the top with every slice's netlist and parasitics in place |
+| Clock spread | `make check-clocks` | insertion, skew and the port registers' spread around the mean, at SS and FF; at the top, the top's and the slices' port registers against their common mean |
+| Flat timing | `make check-flat` | setup and hold of the top with every slice's netlist and parasitics in place, both modes, SS and FF, in the sign-off's timer and extraction, with the levels' own worst paths timed again |
 | Gate-level bench | `make check-gatesim` | the bench's directed and register runs on the top's synthesized and final netlists in the project's simulator |
 | Lookup latency | `make check-latency` | request to context at each slice's ports without contention |
 | Unknown outputs | `make check-xprop` | no control output unknown after reset, with every egress ready low (four-state) |
 
 ## What is open
 
-Each open item stands in `signoff/pending` with its figure. In short:
+Each open item stands in `signoff/pending` with its reason. In short:
 
-- **Top setup, -54.4 ps at SS** on the egress readys into the slices. The
-  top's tree clocks its own registers about 65 ps after the slices'
-  registers, and the egress budget counts from the top's mean. The top's
-  tree must be balanced to the slices' register latency from their
-  corrected timing views; the release run did not do that yet.
-- **Top IR drop, 2.40% on VDD and 2.11% on VSS** at slice 0, against 1.0%.
-  The release run read 289% because the top was fed over its M6 pin shapes;
-  with the M7 straps made the block's supply pins (commit `15f95a3`) a
-  rebuild of the top read 2.40%. Each slice's
-  current enters the top's grid at one point and crosses M7 straps 21.6 um
-  apart, so the top needs a denser M7 mesh over the slices. That rebuild
-  was checked for grid, power, LVS and IR drop only; the top's timing
-  figures above are the release run's.
-- **Flat timing** (`make check-flat`, the project's own check) reads far
-  worse than either level's sign-off, by hundreds of picoseconds; its cause
-  is not found, and the check's own set-up of the hierarchy is as much in
-  doubt as the layout.
+- **The ECO revision's top (`eco2`) is not signed off.** Its whole
+  sign-off was killed by the kernel for memory twice, while other sign-offs
+  ran beside it, and could not be run again alone before this release was
+  written. Its checks that finished (design, bench, coverage, gatesim,
+  crossings) passed, and `frozen` stood open under its `tool:` row.
+  The intermediate revision `eco1` has no finished whole sign-off at
+  either level: its first runs were killed the same way, and the runs
+  started again had not ended when this was written.
+- The base top's `--release` run was killed the same way after its whole
+  sign-off had passed; the slice's `--release` run passed.
+- On the revisions, scan shift and the gate-level bench of both, the clock
+  spread of `eco1` and the unchanged-top check of both passed. The clock
+  spread of `eco2` and flat timing of both revisions did not finish.
+- The sign-off's `frozen` check cannot judge an ECO revision's top, whose
+  layout is the base top's by design: it stops with "frozen.start is the
+  final layout itself". `make eco1-top-frozen` and `make eco2-top-frozen`
+  stand in (no cell added, removed, resized or moved, and the DEFs equal),
+  and both revision tops list the check and the goals that take its
+  figures as `tool:` rows.
 
 Known weaknesses that no check fails on:
 
-- The SRAMs have typical-only timing views, so paths through them carry a
-  10% derate, and power and IR drop at both levels are estimates.
-- Four mutants of the slice survive the bench (a reset value of
-  `u_cfg.capture_tmpl`, `u_cfg.busy` held, the reset term of one descriptor
-  entry's clock gate, and an early acknowledge of a MEM_CMD read), and one
-  of the APB slave (its command registers loaded outside the idle state).
-  None of them changes what the ports show in any case the specification
-  defines; the testbench's README gives the reasoning.
-- The ECO revisions' bench runs only the directed cases of each change, and
-  neither revision has had a whole sign-off run; their `frozen`, `equiv`,
-  `rtl`, `design` and `bench` checks pass on the release base.
+- The SRAMs have typical-only timing views and no layout, so paths through
+  them carry a 10% derate, and power and IR drop at both levels are
+  estimates.
+- Five mutants of the top's draw survive the bench: the reset value of
+  `u_cfg.capture_tmpl`, `u_cfg.busy` held, the reset term of one
+  descriptor entry's clock gate, an early acknowledge of a MEM_CMD read,
+  and the APB slave's write data loaded outside the idle state. None can be
+  shown at the ports in a case that the specification defines, and no
+  equivalence proof of them finished; `tb/README.rst` gives each one.
+- The sign-off's drop analysis feeds each slice's current into its M6
+  straps at the slice's centre line, where the slice really draws it along
+  their length. The top's M7 grid over the slices is dense enough for both
+  (the specification derives the drop of each), but the figure of 0.35%
+  describes the analysis's feed, not the slice's real spread.
+- The flow reads both releases of the kit's FF SIMPLE_RVT library where the
+  sign-off reads one; hold at FF met at sign-off, and the project's checks
+  read the sign-off's release.
+- The hand-off SDC sources the sign-off's port-budget helper; its effective
+  form is what the sign-off's timing step writes for each mode and corner.
 - No spare cells are placed; the late changes' gates go into free sites.

@@ -124,8 +124,11 @@ Figures
 
 The check ran as::
 
-    make -j2 check-flat CHECK_THREADS=2 FLAT_BUILD=/var/cache/release_clone/build \
-        FLAT_DIR=/var/cache/flat_work/final FLAT_CONSTRAINTS=/var/cache/release_clone/constraints
+    make -j2 check-flat CHECK_THREADS=2 FLAT_BUILD=RELEASE/build \
+        FLAT_DIR=WORK/final FLAT_CONSTRAINTS=RELEASE/constraints
+
+where ``RELEASE`` is the clean checkout of the release run and ``WORK`` a
+folder of its own.
 
 It took 10 minutes from an empty folder on a shared machine, of which the
 extraction of both levels and the joining of their files took about 2.5.

@@ -161,3 +161,12 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - 0 beyond stock rules
      - 4,926
+   * - `eco_revisions <eco_revisions.rst>`_
+     - ``gtpu_slice``
+     - ``eco1`` on the release base: whole sign-off, SIGNOFF PASS
+     - +11.0
+     - 0
+     - +12.5 (FF)
+     - routed
+     - 0 beyond stock rules
+     - see record

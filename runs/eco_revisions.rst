@@ -221,7 +221,7 @@ Check                           ``eco1``        ``eco2``
 cells added, moved (slice)      138, 0          2, 0
 equivalence to patched RTL      EQUIVALENT      EQUIVALENT
 whole bench (every run)         pass            pass
-slice whole sign-off            not finished    SIGNOFF PASS
+slice whole sign-off            SIGNOFF PASS    SIGNOFF PASS
 top whole sign-off              not finished    killed (memory)
 top unchanged (own check)       pass            pass
 scan shift, gate-level bench    pass            pass
@@ -229,10 +229,12 @@ clock spread                    pass            not finished
 flat timing                     not finished    not finished
 ==============================  ==============  ==============
 
-``eco2``'s slice reads setup +10.2 ps at SS and hold +12.5 ps at FF, IR
-drop 0.56%. The first slice sign-offs of both revisions, and the whole
+``eco1``'s slice reads setup +11.0 ps at SS and hold +12.5 ps at FF,
+``eco2``'s +10.2 ps and +12.5 ps; both have an IR drop of 0.56%. The first slice sign-offs of both revisions, and the whole
 sign-off of ``eco2``'s top, were killed by the kernel for memory while
-other sign-offs ran beside them; ``eco2``'s slice passed when run again.
+other sign-offs ran beside them; both slices passed when run again.
+``eco1``'s top was started again and passed, among others, ``slack`` (36
+of 36 items) and ``sdc``, but had not ended when this record was written.
 The tops' ``frozen`` check stood open under its ``tool:`` row, since the
 sign-off refuses a start equal to the final layout; ``make ecoN-top-frozen``
 stands in and passed on both (no cell added, removed, resized or moved).

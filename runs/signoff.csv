@@ -32,6 +32,22 @@ gtpu_slice,setup_slack_ns,0.010659
 gtpu_slice,synth_cells,21996
 gtpu_slice,timed_endpoints,30954
 gtpu_slice,wire_length_um,363577
+gtpu_slice_eco1,bench_cycles,38571
+gtpu_slice_eco1,bench_egress_efficiency_pct,100
+gtpu_slice_eco1,bench_hotbank_distinct_efficiency_pct,61.96
+gtpu_slice_eco1,bench_hotbank_shared_efficiency_pct,100
+gtpu_slice_eco1,cell_area_um2,4925.98
+gtpu_slice_eco1,core_area_um2,20692.9
+gtpu_slice_eco1,die_area_um2,20890.7
+gtpu_slice_eco1,excepted_endpoints,0
+gtpu_slice_eco1,exceptions,2
+gtpu_slice_eco1,hold_slack_ns,0.012527
+gtpu_slice_eco1,period_ns,0.8888
+gtpu_slice_eco1,power_mw,48.9807
+gtpu_slice_eco1,setup_slack_ns,0.010987
+gtpu_slice_eco1,synth_cells,22098
+gtpu_slice_eco1,timed_endpoints,30956
+gtpu_slice_eco1,wire_length_um,366237
 gtpu_slice_eco2,bench_cycles,38571
 gtpu_slice_eco2,bench_egress_efficiency_pct,100
 gtpu_slice_eco2,bench_hotbank_distinct_efficiency_pct,61.96

@@ -112,9 +112,10 @@ Each open item stands in `signoff/pending` with its reason. In short:
   ran beside it, and could not be run again alone before this release was
   written. Its checks that finished (design, bench, coverage, gatesim,
   crossings) passed, and `frozen` stood open under its `tool:` row.
-  The intermediate revision `eco1` has no finished whole sign-off at
-  either level: its first runs were killed the same way, and the runs
-  started again had not ended when this was written.
+  The intermediate revision `eco1` signs off at the slice (setup
+  +11.0 ps, hold +12.5 ps); its top's whole sign-off, started again after
+  the first was killed, had passed `slack` and `sdc` but not ended when
+  this was written.
 - The base top's `--release` run was killed the same way after its whole
   sign-off had passed; the slice's `--release` run passed.
 - On the revisions, scan shift and the gate-level bench of both, the clock

@@ -222,7 +222,7 @@ cells added, moved (slice)      138, 0          2, 0
 equivalence to patched RTL      EQUIVALENT      EQUIVALENT
 whole bench (every run)         pass            pass
 slice whole sign-off            SIGNOFF PASS    SIGNOFF PASS
-top whole sign-off              not finished    killed (memory)
+top whole sign-off              FAIL (see text)  killed (memory)
 top unchanged (own check)       pass            pass
 scan shift, gate-level bench    pass            pass
 clock spread                    pass            not finished
@@ -233,8 +233,12 @@ flat timing                     not finished    not finished
 ``eco2``'s +10.2 ps and +12.5 ps; both have an IR drop of 0.56%. The first slice sign-offs of both revisions, and the whole
 sign-off of ``eco2``'s top, were killed by the kernel for memory while
 other sign-offs ran beside them; both slices passed when run again.
-``eco1``'s top was started again and passed, among others, ``slack`` (36
-of 36 items) and ``sdc``, but had not ended when this record was written.
+``eco1``'s top was started again and ended SIGNOFF FAIL: 25 checks passed,
+``slack`` (36 of 36 items), ``sdc``, ``drc`` and ``routing`` among them,
+and ``power``, ``ir`` and ``levels`` stopped with "there is no file
+build/signoff/gtpu_slice_eco1/report.json", since the slice's run that
+they read had been started again and had not yet written it. It needs a
+run after the slice's.
 The tops' ``frozen`` check stood open under its ``tool:`` row, since the
 sign-off refuses a start equal to the final layout; ``make ecoN-top-frozen``
 stands in and passed on both (no cell added, removed, resized or moved).

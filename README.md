@@ -113,9 +113,11 @@ Each open item stands in `signoff/pending` with its reason. In short:
   written. Its checks that finished (design, bench, coverage, gatesim,
   crossings) passed, and `frozen` stood open under its `tool:` row.
   The intermediate revision `eco1` signs off at the slice (setup
-  +11.0 ps, hold +12.5 ps); its top's whole sign-off, started again after
-  the first was killed, had passed `slack` and `sdc` but not ended when
-  this was written.
+  +11.0 ps, hold +12.5 ps). Its top's whole sign-off ended SIGNOFF FAIL:
+  25 checks passed (slack, sdc, drc and routing among them), `frozen` and
+  two goals stood open under their `tool:` rows, and power, IR drop and
+  levels could not run, because the slice's run that they read had been
+  restarted and was not yet written. It must be run again after the slice.
 - The base top's `--release` run was killed the same way after its whole
   sign-off had passed; the slice's `--release` run passed.
 - On the revisions, scan shift and the gate-level bench of both, the clock

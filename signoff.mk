@@ -1,49 +1,125 @@
-# Every level from a clean checkout to GDS, the whole sign-off of each, and
-# the project's own checks, then both ECO revisions at both levels. Each step
-# runs even when an earlier one fails; the summary at the end names the
-# failures and the release verdicts.
+# Release run: every level from a clean checkout to GDS, the whole sign-off of
+# each, the project's own checks, both ECO revisions at both levels and the
+# hand-off views.
+#
+# Each step is a target below with the steps it needs as prerequisites, so
+# that independent steps run side by side (SIGNOFF_JOBS at a time; a top's
+# sign-off takes about 11 GB, so three fit in this machine's memory with room
+# for the rest). A step runs its own make with -j1, so that the flow's stages
+# keep their pinned thread counts and run one at a time, as in a build by
+# hand. A step only starts once every build it reads has ended, so no two
+# steps rebuild the same file. Every step runs even when an earlier one
+# failed; its log is build/release/steps/NAME.log, and the summary at the end
+# names the result of each step and every sign-off verdict.
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run. Each sign-off
+# writes its rows as it ends; two that end in the same instant could lose one
+# another's, so see after the run that every level has its rows.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= 3
+# SIGNOFF_DRY="sleep 1; echo" shows the order of the steps without running them.
+SIGNOFF_DRY ?=
 SIGNOFF_RELEASE := build/signoff_release
+RELEASE_STEPS := build/release/steps
 
-.PHONY: signoff signoff-level
+# step-ID = title | command | steps it needs
+step-slice-build = slice to GDS and views | $(MAKE) -j1 all |
+step-top-build = top to GDS and views | $(MAKE) -j1 encap | slice-build
+step-slice-signoff = slice sign-off | $(MAKE) -j1 signoff-level SIGNOFF_CONFIG=signoff/gtpu_slice.toml | slice-build
+step-top-signoff = top sign-off | $(MAKE) -j1 signoff-level SIGNOFF_CONFIG=signoff/gtpu_encap.toml | top-build slice-signoff
+step-slice-targets = slice targets | $(MAKE) -j1 ci-targets | slice-build
+step-top-targets = top targets | $(MAKE) -j1 encap-targets | top-build
+step-models = cell models of the gate-level benches | $(MAKE) -j1 check-models |
+step-scan = scan shift | $(MAKE) -j1 check-scan | slice-build models
+step-top-scan = top scan shift | $(MAKE) -j1 check-scan SCAN_LEVEL=gtpu_encap | top-build scan
+step-clocks = clock spread | $(MAKE) -j1 check-clocks | slice-build
+step-top-clocks = top clock spread | $(MAKE) -j1 check-clocks CLOCK_LEVEL=gtpu_encap | top-build clocks
+step-flat = flat timing | $(MAKE) -j1 check-flat | top-signoff
+step-latency = lookup latency | $(MAKE) -j1 check-latency |
+step-xprop = unknown outputs | $(MAKE) -j1 check-xprop |
+step-gatesim = gate-level bench | $(MAKE) -j1 check-gatesim | top-build models
+step-handoff = hand-off views | $(MAKE) -j1 handoff | top-build eco2-top
+
+# eco2 starts from eco1's routed slice, and its top from eco1's top.
+eco-needs-eco1 := slice-build
+eco-needs-eco2 := eco1
+eco-top-needs-eco1 :=
+eco-top-needs-eco2 := eco1-top
+define eco-steps
+step-$(1) = $(eco-name-$(1)) routing and cells | $$(MAKE) -j1 $(1) | $(eco-needs-$(1))
+step-$(1)-equiv = $(eco-name-$(1)) equivalence | $$(MAKE) -j1 $(1)-equiv | $(1)
+step-$(1)-bench = $(eco-name-$(1)) bench | $$(MAKE) -j1 $(1)-bench | $(1)
+step-$(1)-top = $(eco-name-$(1)) top | $$(MAKE) -j1 $(1)-top | $(1) top-build $(eco-top-needs-$(1))
+step-$(1)-slice-signoff = $(eco-name-$(1)) slice sign-off | \
+    $$(MAKE) -j1 signoff-level SIGNOFF_CONFIG=signoff/gtpu_slice_$(1).toml | $(1)
+step-$(1)-top-signoff = $(eco-name-$(1)) top sign-off | \
+    $$(MAKE) -j1 signoff-level SIGNOFF_CONFIG=signoff/gtpu_encap_$(1).toml | $(1)-top $(1)-slice-signoff
+step-$(1)-top-frozen = $(eco-name-$(1)) top unchanged | $$(MAKE) -j1 $(1)-top-frozen | $(1)-top
+step-$(1)-scan = $(eco-name-$(1)) scan shift | $$(MAKE) -j1 $(1)-scan | $(1) top-build models
+step-$(1)-clocks = $(eco-name-$(1)) clock spread | $$(MAKE) -j1 $(1)-clocks | $(1)-top
+step-$(1)-flat = $(eco-name-$(1)) flat timing | $$(MAKE) -j1 $(1)-flat | $(1)-top-signoff
+step-$(1)-gatesim = $(eco-name-$(1)) gate-level bench | $$(MAKE) -j1 $(1)-gatesim | $(1) top-build models
+endef
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call eco-steps,$(revision))))
+
+# In the order make should start them when several are ready: the longest
+# chain (the builds, then the tops' sign-offs) first.
+eco-step-ids = $(1)-top $(1)-slice-signoff $(1)-top-signoff $(1)-equiv $(1)-bench $(1)-top-frozen \
+    $(1)-scan $(1)-clocks $(1)-gatesim $(1)-flat
+RELEASE_STEP_IDS := slice-build top-build $(ECO_REVISIONS) slice-signoff top-signoff \
+    $(foreach revision,$(ECO_REVISIONS),$(call eco-step-ids,$(revision))) \
+    slice-targets top-targets models scan top-scan clocks top-clocks flat latency xprop gatesim handoff
+
+# The fields of a step: spaces are kept as ~ while the line is split at |.
+space := $(subst ,, )
+step-field = $(strip $(subst ~, ,$(word $(2),$(subst |, ,$(subst $(space),~,$(step-$(1)))))))
+step-title = $(call step-field,$(1),1)
+step-command = $(call step-field,$(1),2)
+step-needs = $(call step-field,$(1),3)
+
+.PHONY: signoff signoff-steps signoff-level check-models
 signoff:
-	@status=0; results=""; rm -f $(SIGNOFF_RELEASE)/verdicts.txt; \
-	for step in \
-	    "build:$(MAKE) all encap" \
-	    "slice sign-off:$(MAKE) signoff-level SIGNOFF_CONFIG=signoff/gtpu_slice.toml" \
-	    "top sign-off:$(MAKE) signoff-level SIGNOFF_CONFIG=signoff/gtpu_encap.toml" \
-	    "slice targets:$(MAKE) ci-targets" \
-	    "top targets:$(MAKE) encap-targets" \
-	    "scan shift:$(MAKE) check-scan" \
-	    "top scan shift:$(MAKE) check-scan SCAN_LEVEL=gtpu_encap" \
-	    "clock spread:$(MAKE) check-clocks" \
-	    "top clock spread:$(MAKE) check-clocks CLOCK_LEVEL=gtpu_encap" \
-	    "flat timing:$(MAKE) check-flat" \
-	    "lookup latency:$(MAKE) check-latency" \
-	    "unknown outputs:$(MAKE) check-xprop" \
-	    $(SIGNOFF_ECO_STEPS) ; do \
-	    name=$${step%%:*}; command=$${step#*:}; \
-	    echo "=== $$name: $$command"; \
-	    if eval "$$command"; then results="$$results\nPASS  $$name"; \
-	    else results="$$results\nFAIL  $$name"; status=1; fi; \
+	@rm -rf $(RELEASE_STEPS) $(SIGNOFF_RELEASE)/verdicts.txt
+	@mkdir -p $(RELEASE_STEPS)
+	@$(MAKE) --no-print-directory -j$(SIGNOFF_JOBS) signoff-steps
+	@echo "release run of $$(git rev-parse --short HEAD 2>/dev/null || echo 'an unknown commit')"; \
+	status=0; for id in $(RELEASE_STEP_IDS); do \
+	    if [ -f $(RELEASE_STEPS)/$$id.status ]; then cat $(RELEASE_STEPS)/$$id.status; \
+	    else printf 'FAIL  %-44s did not run\n' $$id; fi; \
+	    grep -q '^PASS' $(RELEASE_STEPS)/$$id.status 2>/dev/null || status=1; \
 	done; \
-	printf "$$results\n"; \
-	if [ -f $(SIGNOFF_RELEASE)/verdicts.txt ]; then echo "release runs:"; cat $(SIGNOFF_RELEASE)/verdicts.txt; fi; \
+	echo "sign-off verdicts:"; cat $(SIGNOFF_RELEASE)/verdicts.txt 2>/dev/null || echo "none"; \
 	exit $$status
+
+signoff-steps: $(addprefix $(RELEASE_STEPS)/,$(addsuffix .status,$(RELEASE_STEP_IDS)))
+
+# A step writes its result, PASS or FAIL, with its time, and never stops the
+# run: what needs it still runs, and fails on its own if its inputs are wrong.
+define release-step
+$(RELEASE_STEPS)/$(1).status: $(addprefix $(RELEASE_STEPS)/,$(addsuffix .status,$(call step-needs,$(1))))
+	@echo "start $(call step-title,$(1)) ($$$$(date -u +%H:%M:%S))"
+	@start=$$$$(date +%s); \
+	if $(SIGNOFF_DRY) $(call step-command,$(1)) > $(RELEASE_STEPS)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+	printf '%-4s  %-44s %6d s\n' $$$$result "$(call step-title,$(1))" $$$$(( $$$$(date +%s) - start )) > $$@; \
+	cat $$@
+endef
+$(foreach id,$(RELEASE_STEP_IDS),$(eval $(call release-step,$(id))))
+
+# Cell models that several benches read, written once before they start
+check-models: $$(gatesim-lvt-models) $$(patsubst $$(CELL_MODELS)/%.v,$$(OWN_CHECKS)/cells/%_L.v,$$(CELL_MODEL_FILES))
 
 # One level's whole sign-off. Where it passes, the level is run again against
 # the release bars, in a folder of its own so that the levels check of the top
-# still reads the first run, and the release verdict line is kept.
+# still reads the first run. Both verdict lines are kept in verdicts.txt.
 signoff-level:
 	@mkdir -p $(SIGNOFF_RELEASE)
 	@name=$(basename $(notdir $(SIGNOFF_CONFIG))); status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_RELEASE)/$$name.run.log || status=$$?; \
+	echo "$$name: $$(tail -n 1 $(SIGNOFF_RELEASE)/$$name.run.log)" >> $(SIGNOFF_RELEASE)/verdicts.txt; \
 	if [ "$$(tail -n 1 $(SIGNOFF_RELEASE)/$$name.run.log | cut -d ' ' -f 1-2)" = "SIGNOFF PASS" ]; then \
 	    signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_RELEASE)/$$name 2>&1 \
 	        | tee $(SIGNOFF_RELEASE)/$$name.release.log || status=$$?; \
-	    tail -n 1 $(SIGNOFF_RELEASE)/$$name.release.log | tee -a $(SIGNOFF_RELEASE)/verdicts.txt; \
+	    echo "$$name --release: $$(tail -n 1 $(SIGNOFF_RELEASE)/$$name.release.log)" >> $(SIGNOFF_RELEASE)/verdicts.txt; \
 	fi; \
 	exit $$status
 

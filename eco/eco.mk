@@ -26,25 +26,13 @@ eco-name-eco2 := second ECO
 
 ECO_CHECKS := build/own_checks
 ECO_SIGNOFF ?= build/signoff
+# The ECO's own thread count, pinned apart from the base flow's, so that a
+# revision routes the same way whatever the base was built with
 ECO_THREADS ?= 4
 
 # The patch reads cell functions of every flavour the routed database may hold.
 ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(addprefix $(KIT_LIB)/asap7sc7p5t_,$(addsuffix _$(vt)_SS_nldm_*.lib.gz,INVBUF SIMPLE AO OA)) \
     $(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) $(SLICE_MACRO_LIBS)
-
-# Steps of make signoff for each revision, after the base levels
-SIGNOFF_ECO_STEPS = $(foreach revision,$(ECO_REVISIONS), \
-    "$(eco-name-$(revision)) routing and cells:$(MAKE) $(revision)" \
-    "$(eco-name-$(revision)) equivalence:$(MAKE) $(revision)-equiv" \
-    "$(eco-name-$(revision)) bench:$(MAKE) $(revision)-bench" \
-    "$(eco-name-$(revision)) top:$(MAKE) $(revision)-top" \
-    "$(eco-name-$(revision)) slice sign-off:$(MAKE) signoff-level SIGNOFF_CONFIG=signoff/gtpu_slice_$(revision).toml" \
-    "$(eco-name-$(revision)) top sign-off:$(MAKE) signoff-level SIGNOFF_CONFIG=signoff/gtpu_encap_$(revision).toml" \
-    "$(eco-name-$(revision)) top unchanged:$(MAKE) $(revision)-top-frozen" \
-    "$(eco-name-$(revision)) scan shift:$(MAKE) $(revision)-scan" \
-    "$(eco-name-$(revision)) clock spread:$(MAKE) $(revision)-clocks" \
-    "$(eco-name-$(revision)) flat timing:$(MAKE) $(revision)-flat" \
-    "$(eco-name-$(revision)) gate-level bench:$(MAKE) $(revision)-gatesim")
 
 .PHONY: $(ECO_REVISIONS) $(addsuffix -equiv,$(ECO_REVISIONS)) $(addsuffix -bench,$(ECO_REVISIONS)) \
     $(addsuffix -views,$(ECO_REVISIONS)) $(addsuffix -scan,$(ECO_REVISIONS)) $(addsuffix -clocks,$(ECO_REVISIONS)) \
@@ -76,7 +64,7 @@ $(ECO_DIR)/%/model.ok: $$(ECO_MODEL_PATCH_$$*) $$(eco-model-inputs-$$*)
 
 $(ECO_DIR)/%/1_synth.v: $(ECO_DIR)/%/rtl.ok tools/synth.tcl $(SLICE_SDC) $(SLICE_MACRO_LIBS)
 	printf '%s\n' $(patsubst rtl/%,$(@D)/rtl/%,$(SLICE_RTL)) > $(@D)/synth_sources.txt
-	$(SYNTHESIZE) gtpu_slice $(@D)/synth_sources.txt $(SLICE_SDC) $(@D) $(THREADS) "$(SLICE_MACRO_LIBS)" \
+	$(SYNTHESIZE) gtpu_slice $(@D)/synth_sources.txt $(SLICE_SDC) $(@D) $(ECO_THREADS) "$(SLICE_MACRO_LIBS)" \
 	    2>&1 | tee $(@D)/logs/1_synth.log
 
 # The routed database is copied first, since its own flow may rewrite it.
@@ -90,6 +78,7 @@ $(ECO_DIR)/%/base.odb $(ECO_DIR)/%/base.def: $$(eco-start-$$*)/6_final.odb $$(ec
 $(ECO_DIR)/%/6_final.odb $(ECO_DIR)/%/6_final.def $(ECO_DIR)/%/6_final.v: $(ECO_DIR)/%/1_synth.v $(ECO_DIR)/%/base.odb \
     eco/eco.tcl eco/eco_patch.py $(ROUTE_COMMON)
 	ECO=$* ECO_DIR=$(CURDIR)/$(@D) RESULTS=$(CURDIR)/$(@D) SDC=$(CURDIR)/$(SLICE_SDC) BASE_DB=$(CURDIR)/$(@D)/base.odb \
+	    THREADS=$(ECO_THREADS) \
 	    ECO_NETLIST=$(CURDIR)/$(@D)/1_synth.v ECO_SCRIPTS=$(CURDIR)/eco ECO_LIBERTY="$(ECO_LIBERTY)" \
 	    $(PLACE_AND_ROUTE) eco/eco.tcl 2>&1 | tee $(@D)/logs/eco.log
 

@@ -48,8 +48,8 @@ encap-views-out: $(ENCAP)/views/encap_views.ok
 
 $(ENCAP)/hash/%.sha: FORCE
 	@mkdir -p $(@D) $(ENCAP)/logs
-	@sha256sum $(filter-out FORCE,$^) | sed 's|  $(CURDIR)/|  |' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$$(mktemp $@.XXXXXX); sha256sum $(filter-out FORCE,$^) | sed 's|  $(CURDIR)/|  |' > $$new; \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 
 $(ENCAP)/hash/synth.sha: tools/synth.tcl tools/tools.mk $(ENCAP_RTL) $(ENCAP_SDC) $(ENCAP_MACRO_LIBS)
 $(ENCAP)/hash/views.sha: flow/encap/slice_views.tcl flow/checks.tcl $(SLICE_VIEW_SDC) $(SLICE_VIEW_DB)

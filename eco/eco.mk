@@ -41,7 +41,9 @@ ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(addprefix $(KIT_LIB)/asap7
     $(ECO_DIR)/%/base.def $(ECO_DIR)/%/6_final.odb $(ECO_DIR)/%/6_final.def $(ECO_DIR)/%/6_final.v \
     $(ECO_DIR)/%/6_final.gds $(ECO_DIR)/%/views/slice_views.ok
 
-$(ECO_REVISIONS): %: $(ECO_DIR)/%/6_final.gds $(ECO_DIR)/%/cells.txt $(ECO_DIR)/%/frozen.toml
+# A revision is its routed slice with its counts and frozen table, and the
+# patched bench and model that its sign-off runs.
+$(ECO_REVISIONS): %: $(ECO_DIR)/%/6_final.gds $(ECO_DIR)/%/cells.txt $(ECO_DIR)/%/frozen.toml $(ECO_DIR)/%/model.ok
 $(addsuffix -views,$(ECO_REVISIONS)): %-views: $(ECO_DIR)/%/views/slice_views.ok
 
 # Changed RTL, from the revision before

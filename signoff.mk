@@ -3,20 +3,25 @@
 # hand-off views.
 #
 # Each step is a target below with the steps it needs as prerequisites, so
-# that independent steps run side by side (SIGNOFF_JOBS at a time; a top's
-# sign-off takes about 11 GB, so three fit in this machine's memory with room
-# for the rest). A step runs its own make with -j1, so that the flow's stages
-# keep their pinned thread counts and run one at a time, as in a build by
-# hand. A step only starts once every build it reads has ended, so no two
-# steps rebuild the same file. Every step runs even when an earlier one
-# failed; its log is build/release/steps/NAME.log, and the summary at the end
-# names the result of each step and every sign-off verdict.
+# that independent steps run side by side, SIGNOFF_JOBS at a time. A step
+# runs its own make with -j1, so that the flow's stages keep their pinned
+# thread counts and run one at a time, as in a build by hand, and it only
+# starts once every build it reads has ended, so no two steps rebuild the
+# same file. Sign-off runs take the most memory: a slice's peaked at about
+# 14 GB, and three side by side ran this 47 GB machine out of memory. So at
+# most SIGNOFF_SLOTS of them run at once, each on SIGNOFF_CORES cores, and
+# the --release runs wait until every whole run has ended. Every step runs
+# even when an earlier one failed; its log is build/release/steps/NAME.log,
+# and the summary at the end names the result of each step and every
+# sign-off verdict.
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from this run. Each sign-off
 # writes its rows as it ends; two that end in the same instant could lose one
 # another's, so see after the run that every level has its rows.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 3
+SIGNOFF_JOBS ?= 4
+SIGNOFF_SLOTS ?= 2
+SIGNOFF_CORES ?= 7
 # SIGNOFF_DRY="sleep 1; echo" shows the order of the steps without running them.
 SIGNOFF_DRY ?=
 SIGNOFF_RELEASE := build/signoff_release
@@ -25,8 +30,12 @@ RELEASE_STEPS := build/release/steps
 # step-ID = title | command | steps it needs
 step-slice-build = slice to GDS and views | $(MAKE) -j1 all |
 step-top-build = top to GDS and views | $(MAKE) -j1 encap | slice-build
-step-slice-signoff = slice sign-off | $(MAKE) -j1 signoff-level SIGNOFF_CONFIG=signoff/gtpu_slice.toml | slice-build
-step-top-signoff = top sign-off | $(MAKE) -j1 signoff-level SIGNOFF_CONFIG=signoff/gtpu_encap.toml | top-build slice-signoff
+step-slice-signoff = slice sign-off | $(MAKE) -j1 signoff-whole SIGNOFF_CONFIG=signoff/gtpu_slice.toml | slice-build
+step-top-signoff = top sign-off | $(MAKE) -j1 signoff-whole SIGNOFF_CONFIG=signoff/gtpu_encap.toml | top-build slice-signoff
+step-slice-release = slice --release | $(MAKE) -j1 signoff-release SIGNOFF_CONFIG=signoff/gtpu_slice.toml | \
+    $(WHOLE_RUN_IDS)
+step-top-release = top --release | $(MAKE) -j1 signoff-release SIGNOFF_CONFIG=signoff/gtpu_encap.toml | \
+    $(WHOLE_RUN_IDS)
 step-slice-targets = slice targets | $(MAKE) -j1 ci-targets | slice-build
 step-top-targets = top targets | $(MAKE) -j1 encap-targets | top-build
 step-models = cell models of the gate-level benches | $(MAKE) -j1 check-models |
@@ -51,9 +60,13 @@ step-$(1)-equiv = $(eco-name-$(1)) equivalence | $$(MAKE) -j1 $(1)-equiv | $(1)
 step-$(1)-bench = $(eco-name-$(1)) bench | $$(MAKE) -j1 $(1)-bench | $(1)
 step-$(1)-top = $(eco-name-$(1)) top | $$(MAKE) -j1 $(1)-top | $(1) top-build $(eco-top-needs-$(1))
 step-$(1)-slice-signoff = $(eco-name-$(1)) slice sign-off | \
-    $$(MAKE) -j1 signoff-level SIGNOFF_CONFIG=signoff/gtpu_slice_$(1).toml | $(1)
+    $$(MAKE) -j1 signoff-whole SIGNOFF_CONFIG=signoff/gtpu_slice_$(1).toml | $(1)
 step-$(1)-top-signoff = $(eco-name-$(1)) top sign-off | \
-    $$(MAKE) -j1 signoff-level SIGNOFF_CONFIG=signoff/gtpu_encap_$(1).toml | $(1)-top $(1)-slice-signoff
+    $$(MAKE) -j1 signoff-whole SIGNOFF_CONFIG=signoff/gtpu_encap_$(1).toml | $(1)-top $(1)-slice-signoff
+step-$(1)-slice-release = $(eco-name-$(1)) slice --release | \
+    $$(MAKE) -j1 signoff-release SIGNOFF_CONFIG=signoff/gtpu_slice_$(1).toml | $$(WHOLE_RUN_IDS)
+step-$(1)-top-release = $(eco-name-$(1)) top --release | \
+    $$(MAKE) -j1 signoff-release SIGNOFF_CONFIG=signoff/gtpu_encap_$(1).toml | $$(WHOLE_RUN_IDS)
 step-$(1)-top-frozen = $(eco-name-$(1)) top unchanged | $$(MAKE) -j1 $(1)-top-frozen | $(1)-top
 step-$(1)-scan = $(eco-name-$(1)) scan shift | $$(MAKE) -j1 $(1)-scan | $(1) top-build models
 step-$(1)-clocks = $(eco-name-$(1)) clock spread | $$(MAKE) -j1 $(1)-clocks | $(1)-top
@@ -66,9 +79,13 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco-steps,$(revision))))
 # chain (the builds, then the tops' sign-offs) first.
 eco-step-ids = $(1)-top $(1)-slice-signoff $(1)-top-signoff $(1)-equiv $(1)-bench $(1)-top-frozen \
     $(1)-scan $(1)-clocks $(1)-gatesim $(1)-flat
+WHOLE_RUN_IDS := slice-signoff top-signoff $(foreach revision,$(ECO_REVISIONS),$(revision)-slice-signoff $(revision)-top-signoff)
+RELEASE_RUN_IDS := top-release slice-release \
+    $(foreach revision,$(ECO_REVISIONS),$(revision)-slice-release $(revision)-top-release)
 RELEASE_STEP_IDS := slice-build top-build $(ECO_REVISIONS) slice-signoff top-signoff \
     $(foreach revision,$(ECO_REVISIONS),$(call eco-step-ids,$(revision))) \
-    slice-targets top-targets models scan top-scan clocks top-clocks flat latency xprop gatesim handoff
+    slice-targets top-targets models scan top-scan clocks top-clocks flat latency xprop gatesim handoff \
+    $(RELEASE_RUN_IDS)
 
 # The fields of a step: spaces are kept as ~ while the line is split at |.
 space := $(subst ,, )
@@ -77,7 +94,7 @@ step-title = $(call step-field,$(1),1)
 step-command = $(call step-field,$(1),2)
 step-needs = $(call step-field,$(1),3)
 
-.PHONY: signoff signoff-steps signoff-level check-models
+.PHONY: signoff signoff-steps signoff-level signoff-whole signoff-release check-models
 signoff:
 	@rm -rf $(RELEASE_STEPS) $(SIGNOFF_RELEASE)/verdicts.txt
 	@mkdir -p $(RELEASE_STEPS)
@@ -93,13 +110,20 @@ signoff:
 
 signoff-steps: $(addprefix $(RELEASE_STEPS)/,$(addsuffix .status,$(RELEASE_STEP_IDS)))
 
-# A step writes its result, PASS or FAIL, with its time, and never stops the
-# run: what needs it still runs, and fails on its own if its inputs are wrong.
+# A step writes its result with its time, and never stops the run: what needs
+# it still runs, and fails on its own if its inputs are wrong. The result is
+# PASS, FAIL, OPEN (a sign-off whose failures are all on the pending list) or
+# SKIP (a --release run, not run since the whole run did not pass); a sign-off
+# step says the last two by a line RESULT OPEN or RESULT SKIP.
+
 define release-step
 $(RELEASE_STEPS)/$(1).status: $(addprefix $(RELEASE_STEPS)/,$(addsuffix .status,$(call step-needs,$(1))))
 	@echo "start $(call step-title,$(1)) ($$$$(date -u +%H:%M:%S))"
 	@start=$$$$(date +%s); \
-	if $(SIGNOFF_DRY) $(call step-command,$(1)) > $(RELEASE_STEPS)/$(1).log 2>&1; then result=PASS; else result=FAIL; fi; \
+	code=0; $(SIGNOFF_DRY) $(call step-command,$(1)) > $(RELEASE_STEPS)/$(1).log 2>&1 || code=$$$$?; \
+	result=FAIL; [ $$$$code != 0 ] || result=PASS; \
+	if grep -qx 'RESULT OPEN' $(RELEASE_STEPS)/$(1).log; then result=OPEN; fi; \
+	if grep -qx 'RESULT SKIP' $(RELEASE_STEPS)/$(1).log; then result=SKIP; fi; \
 	printf '%-4s  %-44s %6d s\n' $$$$result "$(call step-title,$(1))" $$$$(( $$$$(date +%s) - start )) > $$@; \
 	cat $$@
 endef
@@ -108,19 +132,44 @@ $(foreach id,$(RELEASE_STEP_IDS),$(eval $(call release-step,$(id))))
 # Cell models that several benches read, written once before they start
 check-models: $$(gatesim-lvt-models) $$(patsubst $$(CELL_MODELS)/%.v,$$(OWN_CHECKS)/cells/%_L.v,$$(CELL_MODEL_FILES))
 
-# One level's whole sign-off. Where it passes, the level is run again against
-# the release bars, in a folder of its own so that the levels check of the top
-# still reads the first run. Both verdict lines are kept in verdicts.txt.
-signoff-level:
+# A sign-off run waits for one of SIGNOFF_SLOTS locks and holds it to its end.
+signoff-slot = slot=; while [ -z "$$slot" ]; do \
+    for i in $$(seq $(SIGNOFF_SLOTS)); do \
+        exec {lock}>$(SIGNOFF_RELEASE)/slot.$$i.lock; \
+        if flock -n $$lock; then slot=$$i; break; fi; exec {lock}>&-; \
+    done; [ -n "$$slot" ] || sleep 10; \
+done; echo "sign-off slot $$slot from $$(date -u +%H:%M:%S)"
+
+# The level's whole sign-off. Its verdict line is kept in verdicts.txt; it
+# exits 0 only on SIGNOFF PASS.
+signoff-whole:
 	@mkdir -p $(SIGNOFF_RELEASE)
-	@name=$(basename $(notdir $(SIGNOFF_CONFIG))); status=0; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_RELEASE)/$$name.run.log || status=$$?; \
-	echo "$$name: $$(tail -n 1 $(SIGNOFF_RELEASE)/$$name.run.log)" >> $(SIGNOFF_RELEASE)/verdicts.txt; \
-	if [ "$$(tail -n 1 $(SIGNOFF_RELEASE)/$$name.run.log | cut -d ' ' -f 1-2)" = "SIGNOFF PASS" ]; then \
-	    signoff run $(SIGNOFF_CONFIG) --release --out $(SIGNOFF_RELEASE)/$$name 2>&1 \
-	        | tee $(SIGNOFF_RELEASE)/$$name.release.log || status=$$?; \
-	    echo "$$name --release: $$(tail -n 1 $(SIGNOFF_RELEASE)/$$name.release.log)" >> $(SIGNOFF_RELEASE)/verdicts.txt; \
+	@name=$(basename $(notdir $(SIGNOFF_CONFIG))); $(signoff-slot); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(SIGNOFF_RELEASE)/$$name.run.log || true; \
+	verdict="$$(tail -n 1 $(SIGNOFF_RELEASE)/$$name.run.log)"; \
+	echo "$$name: $$verdict" >> $(SIGNOFF_RELEASE)/verdicts.txt; \
+	case "$$verdict" in "SIGNOFF PASS"*) exit 0;; "SIGNOFF OPEN"*) echo "RESULT OPEN"; exit 1;; *) exit 1;; esac
+
+# The level against the release bars, where its whole run passed, in a folder
+# of its own so that the levels check of the top still reads the whole run
+signoff-release:
+	@mkdir -p $(SIGNOFF_RELEASE)
+	@name=$(basename $(notdir $(SIGNOFF_CONFIG))); \
+	if [ "$$(tail -n 1 $(SIGNOFF_RELEASE)/$$name.run.log 2>/dev/null | cut -d ' ' -f 1-2)" != "SIGNOFF PASS" ]; then \
+	    echo "$$name --release: not run, since the whole run did not pass" | tee -a $(SIGNOFF_RELEASE)/verdicts.txt; \
+	    echo "RESULT SKIP"; exit 1; \
 	fi; \
+	$(signoff-slot); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_RELEASE)/$$name 2>&1 \
+	    | tee $(SIGNOFF_RELEASE)/$$name.release.log || true; \
+	verdict="$$(tail -n 1 $(SIGNOFF_RELEASE)/$$name.release.log)"; \
+	echo "$$name --release: $$verdict" >> $(SIGNOFF_RELEASE)/verdicts.txt; \
+	case "$$verdict" in "SIGNOFF PASS"*) exit 0;; *) exit 1;; esac
+
+# One level by hand: the whole run, then --release where it passed
+signoff-level:
+	@status=0; $(MAKE) --no-print-directory signoff-whole || status=$$?; \
+	if [ $$status = 0 ]; then $(MAKE) --no-print-directory signoff-release || status=$$?; fi; \
 	exit $$status
 
 .PHONY: encap-targets

@@ -76,7 +76,7 @@ command `signoff`, which judges every level.
 | --- | --- |
 | `make ci` | the test command: model self-test, bench and mutants, slice flow through global placement, equivalence, early sign-off of both levels, floorplan and scan targets, check benches |
 | `make place`, `make encap` | the slice, or the top, through placement |
-| `make signoff` | every level from a clean checkout to GDS, the whole sign-off of both levels and both ECO revisions, and the project's checks |
+| `make signoff` | the release run: every level from a clean checkout to GDS, the whole sign-off of both levels of the base and of both ECO revisions (and `--release` on each that passes), every project check on each revision, and the hand-off views. Independent steps run side by side, `SIGNOFF_JOBS` (3) at a time; each step logs to `build/release/steps/`, and the summary names every result and sign-off verdict |
 | `make handoff` | the hand-off views of the base and the delivered revision at both levels, in `build/handoff` |
 
 `build/` holds every result and is never committed.

@@ -9,8 +9,8 @@
 # starts once every build it reads has ended, so no two steps rebuild the
 # same file. Sign-off runs take the most memory: a slice's peaked at about
 # 14 GB, and three side by side ran this 47 GB machine out of memory. So at
-# most SIGNOFF_SLOTS of them run at once, each on SIGNOFF_CORES cores, and
-# the --release runs wait until every whole run has ended. Every step runs
+# most SIGNOFF_SLOTS of them run at once, each on SIGNOFF_CORES cores. Each
+# level is judged once (signoff-judge below). Every step runs
 # even when an earlier one failed; its log is build/release/steps/NAME.log,
 # and the summary at the end names the result of each step and every
 # sign-off verdict.
@@ -30,12 +30,8 @@ RELEASE_STEPS := build/release/steps
 # step-ID = title | command | steps it needs
 step-slice-build = slice to GDS and views | $(MAKE) -j1 all |
 step-top-build = top to GDS and views | $(MAKE) -j1 encap | slice-build
-step-slice-signoff = slice sign-off | $(MAKE) -j1 signoff-whole SIGNOFF_CONFIG=signoff/gtpu_slice.toml | slice-build
-step-top-signoff = top sign-off | $(MAKE) -j1 signoff-whole SIGNOFF_CONFIG=signoff/gtpu_encap.toml | top-build slice-signoff
-step-slice-release = slice --release | $(MAKE) -j1 signoff-release SIGNOFF_CONFIG=signoff/gtpu_slice.toml | \
-    $(WHOLE_RUN_IDS)
-step-top-release = top --release | $(MAKE) -j1 signoff-release SIGNOFF_CONFIG=signoff/gtpu_encap.toml | \
-    $(WHOLE_RUN_IDS)
+step-slice-signoff = slice sign-off | $(MAKE) -j1 signoff-judge SIGNOFF_CONFIG=signoff/gtpu_slice.toml | slice-build
+step-top-signoff = top sign-off | $(MAKE) -j1 signoff-judge SIGNOFF_CONFIG=signoff/gtpu_encap.toml | top-build slice-signoff
 step-slice-targets = slice targets | $(MAKE) -j1 ci-targets | slice-build
 step-top-targets = top targets | $(MAKE) -j1 encap-targets | top-build
 step-models = cell models of the gate-level benches | $(MAKE) -j1 check-models |
@@ -60,13 +56,9 @@ step-$(1)-equiv = $(eco-name-$(1)) equivalence | $$(MAKE) -j1 $(1)-equiv | $(1)
 step-$(1)-bench = $(eco-name-$(1)) bench | $$(MAKE) -j1 $(1)-bench | $(1)
 step-$(1)-top = $(eco-name-$(1)) top | $$(MAKE) -j1 $(1)-top | $(1) top-build $(eco-top-needs-$(1))
 step-$(1)-slice-signoff = $(eco-name-$(1)) slice sign-off | \
-    $$(MAKE) -j1 signoff-whole SIGNOFF_CONFIG=signoff/gtpu_slice_$(1).toml | $(1)
+    $$(MAKE) -j1 signoff-judge SIGNOFF_CONFIG=signoff/gtpu_slice_$(1).toml | $(1)
 step-$(1)-top-signoff = $(eco-name-$(1)) top sign-off | \
-    $$(MAKE) -j1 signoff-whole SIGNOFF_CONFIG=signoff/gtpu_encap_$(1).toml | $(1)-top $(1)-slice-signoff
-step-$(1)-slice-release = $(eco-name-$(1)) slice --release | \
-    $$(MAKE) -j1 signoff-release SIGNOFF_CONFIG=signoff/gtpu_slice_$(1).toml | $$(WHOLE_RUN_IDS)
-step-$(1)-top-release = $(eco-name-$(1)) top --release | \
-    $$(MAKE) -j1 signoff-release SIGNOFF_CONFIG=signoff/gtpu_encap_$(1).toml | $$(WHOLE_RUN_IDS)
+    $$(MAKE) -j1 signoff-judge SIGNOFF_CONFIG=signoff/gtpu_encap_$(1).toml | $(1)-top $(1)-slice-signoff
 step-$(1)-top-frozen = $(eco-name-$(1)) top unchanged | $$(MAKE) -j1 $(1)-top-frozen | $(1)-top
 step-$(1)-scan = $(eco-name-$(1)) scan shift | $$(MAKE) -j1 $(1)-scan | $(1) top-build models
 step-$(1)-clocks = $(eco-name-$(1)) clock spread | $$(MAKE) -j1 $(1)-clocks | $(1)-top
@@ -79,13 +71,9 @@ $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco-steps,$(revision))))
 # chain (the builds, then the tops' sign-offs) first.
 eco-step-ids = $(1)-top $(1)-slice-signoff $(1)-top-signoff $(1)-equiv $(1)-bench $(1)-top-frozen \
     $(1)-scan $(1)-clocks $(1)-gatesim $(1)-flat
-WHOLE_RUN_IDS := slice-signoff top-signoff $(foreach revision,$(ECO_REVISIONS),$(revision)-slice-signoff $(revision)-top-signoff)
-RELEASE_RUN_IDS := top-release slice-release \
-    $(foreach revision,$(ECO_REVISIONS),$(revision)-slice-release $(revision)-top-release)
 RELEASE_STEP_IDS := slice-build top-build $(ECO_REVISIONS) slice-signoff top-signoff \
     $(foreach revision,$(ECO_REVISIONS),$(call eco-step-ids,$(revision))) \
-    slice-targets top-targets models scan top-scan clocks top-clocks flat latency xprop gatesim handoff \
-    $(RELEASE_RUN_IDS)
+    slice-targets top-targets models scan top-scan clocks top-clocks flat latency xprop gatesim handoff
 
 # The fields of a step: spaces are kept as ~ while the line is split at |.
 space := $(subst ,, )
@@ -94,7 +82,7 @@ step-title = $(call step-field,$(1),1)
 step-command = $(call step-field,$(1),2)
 step-needs = $(call step-field,$(1),3)
 
-.PHONY: signoff signoff-steps signoff-level signoff-whole signoff-release check-models
+.PHONY: signoff signoff-steps signoff-level signoff-judge signoff-whole signoff-release signoff-release-whole check-models
 signoff:
 	@rm -rf $(RELEASE_STEPS) $(SIGNOFF_RELEASE)/verdicts.txt
 	@mkdir -p $(RELEASE_STEPS)
@@ -162,6 +150,29 @@ signoff-release:
 	$(signoff-slot); \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release --out $(SIGNOFF_RELEASE)/$$name 2>&1 \
 	    | tee $(SIGNOFF_RELEASE)/$$name.release.log || true; \
+	verdict="$$(tail -n 1 $(SIGNOFF_RELEASE)/$$name.release.log)"; \
+	echo "$$name --release: $$verdict" >> $(SIGNOFF_RELEASE)/verdicts.txt; \
+	case "$$verdict" in "SIGNOFF PASS"*) exit 0;; *) exit 1;; esac
+
+# The release run judges each level once. A level with no row in
+# signoff/pending runs the whole sign-off with --release: every check, with
+# the release bars, into the level's own folder, where the top's levels check
+# and the flat timing check read it. Such a run compares its figures with
+# runs/signoff.csv and cannot renew them. A level with a pending row cannot
+# pass --release, which fails every open item, so it runs the whole sign-off
+# without it, with SIGNOFF_FLAGS.
+signoff-judge:
+	@name=$(basename $(notdir $(SIGNOFF_CONFIG))); \
+	if grep -q "^$$name:" signoff/pending; then \
+	    echo "$$name has pending rows: whole sign-off"; $(MAKE) --no-print-directory signoff-whole; \
+	else \
+	    echo "$$name has no pending row: whole sign-off with --release"; $(MAKE) --no-print-directory signoff-release-whole; \
+	fi
+
+signoff-release-whole:
+	@mkdir -p $(SIGNOFF_RELEASE)
+	@name=$(basename $(notdir $(SIGNOFF_CONFIG))); $(signoff-slot); \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --release 2>&1 | tee $(SIGNOFF_RELEASE)/$$name.release.log || true; \
 	verdict="$$(tail -n 1 $(SIGNOFF_RELEASE)/$$name.release.log)"; \
 	echo "$$name --release: $$verdict" >> $(SIGNOFF_RELEASE)/verdicts.txt; \
 	case "$$verdict" in "SIGNOFF PASS"*) exit 0;; *) exit 1;; esac

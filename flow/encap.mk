@@ -16,6 +16,12 @@ SLICE_VIEW_DB ?= build/gtpu_slice/6_final.odb
 SLICE_VIEW_SDC := constraints/gtpu_slice.func.sdc
 SLICE_VIEW_FILES := $(addprefix $(SLICE_VIEWS)/,gtpu_slice.lef gtpu_slice_ss.lib gtpu_slice_tt.lib gtpu_slice_ff.lib)
 
+# Every stage reads the slice's views through setup.tcl or corners.tcl, so
+# they count among each stage's inputs. Without them the global placement of
+# a build whose views had changed was kept, made with the old views.
+ENCAP_FLOW += $(SLICE_VIEW_FILES)
+ENCAP_ROUTE_FLOW += $(SLICE_VIEW_FILES)
+
 # save_image writes nothing in GUI mode here, so the picture is drawn without it
 ENCAP_DRAW := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 

@@ -45,15 +45,16 @@ sign-off's timing step for each mode and corner.
 Clock insertion
 ---------------
 
-The figures are the mean clock arrival at the registers in the release
-run's sign-off, from the clock pin, with extracted wires and no derate. A
-slice's figure counts from its own clock pin.
+The figures are the mean clock arrival at the registers in the sign-off of
+release 1.0 (base levels), from the clock pin, with extracted wires and no
+derate. A slice's figure counts from its own clock pin; ``eco2``'s slice
+reads 1 to 2 ps more, and a revision's top is the base top's layout.
 
 ==============================  =========  =========  =========
 Clock pin                       SS         TT         FF
 ==============================  =========  =========  =========
-``clk`` of ``gtpu_encap``       514 ps     383 ps     309 ps
-``pclk`` of ``gtpu_encap``      189 ps     139 ps     110 ps
+``clk`` of ``gtpu_encap``       557 ps     423 ps     347 ps
+``pclk`` of ``gtpu_encap``      182 ps     134 ps     106 ps
 ``clk`` of ``gtpu_slice``       292 ps     215 ps     171 ps
 ==============================  =========  =========  =========
 
@@ -65,6 +66,11 @@ ports, and this gives them part of the egress data's.
 
 Hand-off views
 --------------
+
+In release 1.0 the slice views of both revisions come from signed-off
+slices. The top's views come from a top that does not sign off: it misses
+setup at SS by 9.9 ps (base) and 7.8 ps (``eco2``) on ``in3_pkt_valid``
+into slice 3, and its hold and every other check pass (``signoff/pending``).
 
 ``make handoff`` writes one folder for each delivered revision (the base
 and ``eco2``) and level under ``build/handoff``, with a checksum list:
@@ -80,7 +86,7 @@ File                                Contents and how it was made
 ``LEVEL_ss.lib``, ``_tt``, ``_ff``  timing views from the routed database with extracted
                                     wires, one corner a session, from the SDC without its
                                     port driver; the arcs carry the level's own 5% derates
-``LEVEL_ss.spef``, ``_tt``, ``_ff`` extracted parasitics (one set of RC rules serves every
+``LEVEL_ss.spef``, tt, ff           extracted parasitics (one set of RC rules serves every
                                     corner in this kit)
 ``LEVEL.v``                         the routed netlist without fill and tap cells
 ``LEVEL.func.sdc``, ``.shift.sdc``  the constraints of each mode

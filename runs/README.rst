@@ -170,3 +170,57 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - 0 beyond stock rules
      - see record
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``gtpu_slice``
+     - release 1.0, clean checkout: whole sign-off with ``--release``, SIGNOFF PASS
+     - +10.7
+     - 0
+     - +16.0 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 4,916
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``gtpu_encap``
+     - release 1.0, clean checkout: whole sign-off with ``--release``, SIGNOFF FAIL (slack, record)
+     - -9.9
+     - -9.9
+     - +10.3 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 2,723 own
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``gtpu_slice``
+     - release 1.0, ``eco1``: whole sign-off with ``--release``, SIGNOFF PASS
+     - +11.0
+     - 0
+     - +12.5 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 4,926
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``gtpu_encap``
+     - release 1.0, ``eco1``'s top: whole sign-off, SIGNOFF FAIL (slack; frozen and goals open)
+     - -7.8
+     - -7.8
+     - +10.3 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 2,723 own
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``gtpu_slice``
+     - release 1.0, ``eco2``: whole sign-off with ``--release``, SIGNOFF PASS
+     - +10.2
+     - 0
+     - +12.5 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 4,926
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``gtpu_encap``
+     - release 1.0, ``eco2``'s top: whole sign-off (run again on the same build), not ended; slack failed
+     - -7.8
+     - -7.8
+     - n/f
+     - routed
+     - n/f
+     - n/f own

@@ -11,44 +11,67 @@ and the counters.
 
 ![The routed top level: four slices on the west edge, the spine and the session banks in the foot of the L](doc/images/layout.png)
 
-Both levels of the base revision are signed off (**SIGNOFF PASS**) from a
-clean checkout, and every project check passes on it. Of the ECO revision
-(`eco2`, both late changes) the slice is signed off; its top is not, since
-its whole sign-off did not finish. See "What is open" below, and
-`signoff/pending`.
+Release 1.0 is commit `9d564ad`, judged by one run of `make signoff` from a
+clean checkout (`runs/release_1_0.rst`). The slice signs off with
+**SIGNOFF PASS** under `--release` in the base and in both ECO revisions.
+The top does not: its clean build misses setup at SS by 9.9 ps on one
+ingress path (`in3_pkt_valid` into slice 3), and the revision tops, which
+are that same layout, miss the same path. An earlier build of the same
+inputs had signed the top off (+13.0 ps at `f622d79`), with a placement
+that the flow had kept from older slice views. See "What is open" below,
+and `signoff/pending`.
 
 ## Targets and results
 
-Base figures come from the release run on a clean checkout of commit
-`f622d79` (build of both levels, the slice's and the top's whole sign-off
-and their `--release` runs, and the project's checks). The slice's first
-whole sign-off ran on the clean build of `6d583e0`, whose slice inputs are
-the same. ECO figures come from the revisions' runs on that base, at
-commit `abbc258`. Records are in `runs/`, the release run's in
-`runs/release_closure.rst`.
+Every figure comes from the release run of commit `9d564ad` on a clean
+checkout (`runs/release_1_0.rst`), except the `eco2` top's, which comes
+from a run of that level's sign-off on the same build after the release
+run's own was killed for memory (its figures not yet written where marked n/f). The intermediate revision
+`eco1` is in the release record.
 
 | Target | Limit | Slice, base | Top, base | Slice, `eco2` | Top, `eco2` |
 | --- | --- | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0 | +10.7 ps | +13.0 ps | +10.2 ps | not finished (see below) |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +16.0 ps | +11.6 ps | +12.5 ps | not finished |
-| Scan shift at 100 MHz (`shift` mode) | slack >= 0 | +4.94 ns setup, +16.0 ps hold | +105.3 ps setup, +11.6 ps hold | | |
-| Port budgets (355 ps `in*`, 445 ps `out*`, 4.5 ns APB) | sign-off `sdc` | partition budgets, pass | pass | | |
-| Port registers around the common mean, both levels | 30 ps | 11.7 ps (own) | 10.4 ps top, 13.5 ps slices (`make check-clocks`, SS) | | |
-| Clock slew at registers (TT) | 60 ps | 36.2 ps | 34.8 ps | | |
+| Setup at SS, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0 | +10.7 ps | **-9.9 ps** (`in3_pkt_valid` into slice 3) | +10.2 ps | **-7.8 ps** (the same path) |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +16.0 ps | +10.3 ps | +12.5 ps | n/f |
+| Scan shift at 100 MHz (`shift` mode) | slack >= 0 | +4.94 ns setup, +16.0 ps hold | +75.5 ps setup, +10.3 ps hold | +4.94 ns setup, +12.5 ps hold | n/f |
+| Port budgets (355 ps `in*`, 445 ps `out*`, 4.5 ns APB) | sign-off `sdc` | partition budgets, pass | pass | pass | pass |
+| Port registers around the common mean, both levels (`make check-clocks`, SS) | 30 ps | 11.7 ps | top 12.0 ps, slices 20.4 ps | 10.6 ps | top 10.3 ps, slices 19.4 ps |
 | Outline | 20,900 and 196,300 um2 | 200.448 x 104.22 um (20,891 um2) | 451.0 x 435.24 um box, L of 147,223 um2 | frozen | frozen |
-| Routing layers | M6 slice, M7 top | M6 | M7 | | |
-| Static IR drop (TT, workload) | 2.0% slice, 1.0% top | 0.56% | 0.35% | | |
-| Whole design: placed cells (no fill or taps) | about 120,000 | 30,630 a slice | 142,852 (four slices and the top's 20,332); 98,507 logic cells after synthesis | | |
-| Whole design: SRAM macros | 32 | 7 a slice | 32 (28 in the slices, 4 banks) | | |
+| Routing layers | M6 slice, M7 top | M6 | M7 | M6 | M7 |
+| Static IR drop (TT, workload) | 2.0% slice, 1.0% top | 0.56% | 0.45% | 0.56% | n/f |
+| Whole design: placed cells (no fill or taps) | about 120,000 | 30,630 a slice | 144,430 (four slices and the top's 21,910) | 30,745 a slice | the base top's |
+| Whole design: SRAM macros | 32 | 7 a slice | 32 (28 in the slices, 4 banks) | 7 a slice | 32 |
 | Session lookup, request to context | 10 cycles | | 6 cycles (`make check-latency`) | | |
-| Egress efficiency, sustained workload | 99% | | 100.00% (bench `workload`) | | |
-| Cells after synthesis | 52,000 and 32,000 (ceilings) | 21,996 | 10,552 own | | |
-| DRC (kit deck, beyond stock rules) and LVS | none | 0 markers, LVS pass | 0 markers, LVS pass | | |
-| Coverage (lines, branches) | 90% | 99.2%, 98.2% | 99.1%, 98.4% | | |
-| Mutants caught (all, control) | 85%, 70% | 100%, 100% | 96.7%, 80.0% | | |
+| Egress efficiency, sustained workload | 99% | | 100.00% (bench `workload`) | | n/f |
+| Cells after synthesis | 52,000 and 32,000 (ceilings) | 21,996 | 10,552 own | 22,412 (revision RTL) | 10,552 own |
+| DRC (kit deck, beyond stock rules) and LVS | none | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | n/f |
+| Coverage (lines, branches) | 90% | 99.2%, 98.2% | 99.1%, 98.4% | 99.6%, 99.4% | n/f |
+| Mutants caught (all, control) | 85%, 70% | 100%, 100% | 96.7%, 80.0% | 100%, 100% | n/f |
 | Late changes: cells added, moved | 150, 1,000 each | | | 138, 0 (`eco1` on the base); 2, 0 (`eco2` on `eco1`) | 0, 0 (`make eco2-top-frozen`) |
-| Power (TT, workload, SRAM views typical only: estimate) | none | 49.0 mW | 221.9 mW, each slice at its own 49.0 mW | | |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** (`--release` too) | **SIGNOFF PASS** | **SIGNOFF PASS** | **not signed off**: the whole run was killed for memory twice |
+| Power (TT, workload, SRAM views typical only: estimate) | none | 49.0 mW | 222.0 mW, each slice at its own 49.0 mW | 49.0 mW | n/f |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** with `--release` | **SIGNOFF FAIL** with `--release`: slack, and record (the figures of the layout that passed) | **SIGNOFF PASS** with `--release` | **not signed off**: slack fails; its run had not ended |
+
+## Release 1.0
+
+Release 1.0 is commit `9d564ad`. One run of `make signoff
+SIGNOFF_FLAGS=--record` on a clean checkout of it, with an empty build
+folder, built the base and both ECO revisions at both levels, judged each
+level, ran every project check on each revision and wrote the hand-off
+views (`runs/release_1_0.rst`). A level with no pending row is judged by
+the whole sign-off with `--release`; the revision tops, which have pending
+`tool:` rows, by the whole sign-off without it.
+
+| Revision | Level | Verdict |
+| --- | --- | --- |
+| base | slice | **SIGNOFF PASS** with `--release` (29 passed) |
+| base | top | **SIGNOFF FAIL** with `--release`: `slack` (-9.9 ps at SS, one path) and `record` |
+| `eco1` | slice | **SIGNOFF PASS** with `--release` (30 passed) |
+| `eco1` | top | **SIGNOFF FAIL**: `slack` (-7.8 ps, the same path); `frozen` and `goals` open under `tool:` rows |
+| `eco2` | slice | **SIGNOFF PASS** with `--release` (30 passed) |
+| `eco2` | top | killed for memory in the release run; run again on the same build: **not signed off**: `slack` fails (-7.8 ps, the same path); the run had not ended when this was written |
+
+Not signed off: the top, in the base and in both revisions. Every miss is
+in `signoff/pending` with its figure.
 
 ## Layout of the repository
 
@@ -107,28 +130,26 @@ the rest, and each was seen to fail on a bad input.
 
 Each open item stands in `signoff/pending` with its reason. In short:
 
-- **The ECO revision's top (`eco2`) is not signed off.** Its whole
-  sign-off was killed by the kernel for memory twice, while other sign-offs
-  ran beside it, and could not be run again alone before this release was
-  written. Its checks that finished (design, bench, coverage, gatesim,
-  crossings) passed, and `frozen` stood open under its `tool:` row.
-  The intermediate revision `eco1` signs off at the slice (setup
-  +11.0 ps, hold +12.5 ps). Its top's whole sign-off ended SIGNOFF FAIL:
-  25 checks passed (slack, sdc, drc and routing among them), `frozen` and
-  two goals stood open under their `tool:` rows, and power, IR drop and
-  levels could not run, because the slice's run that they read had been
-  restarted and was not yet written. It must be run again after the slice.
-- The base top's `--release` run was killed the same way after its whole
-  sign-off had passed; the slice's `--release` run passed.
-- On the revisions, scan shift and the gate-level bench of both, the clock
-  spread of `eco1` and the unchanged-top check of both passed. The clock
-  spread of `eco2` and flat timing of both revisions did not finish.
+- **The top is not signed off, in the base or in either ECO revision.** In
+  the release run its clean build misses setup at SS by 9.9 ps on
+  `in3_pkt_valid` into slice 3 (one endpoint). The 355 ps input budget
+  counts from the top's register clock, which this build's tree clocks
+  45 ps later than the build that had passed, while slice 3's clock pin
+  moved 30 ps. That earlier build had kept a global placement made with
+  older slice views, since the top's stages did not list the views among
+  their inputs; they now do (`1b29ffd`), and the top has not been rebuilt
+  and signed off since. `eco1`'s top, the same layout, misses the same path
+  by 7.8 ps, and `eco2`'s, in the run of its sign-off after the release run's was killed for memory, by 7.8 ps too. The revision tops sign off once the
+  base top does.
+- Flat timing: in the release run, the base's and `eco1`'s had not ended when this was written, and `eco2`'s read its top's unfinished sign-off folder and failed.
 - The sign-off's `frozen` check cannot judge an ECO revision's top, whose
   layout is the base top's by design: it stops with "frozen.start is the
-  final layout itself". `make eco1-top-frozen` and `make eco2-top-frozen`
-  stand in (no cell added, removed, resized or moved, and the DEFs equal),
-  and both revision tops list the check and the goals that take its
-  figures as `tool:` rows.
+  final layout itself" (tried again with the current sign-off, and with the
+  base top's routed database as start, which it cannot read).
+  `make eco1-top-frozen` and `make eco2-top-frozen` stand in (no cell
+  added, removed, resized or moved, and the DEFs equal) and pass, and both
+  revision tops list the check and the goals that take its figures as
+  `tool:` rows.
 
 Known weaknesses that no check fails on:
 

@@ -9,7 +9,7 @@ partitions (`gtpu_slice`) sit in a column under an L-shaped top
 (`gtpu_encap`), which holds the 8,192-entry session table, the APB registers
 and the counters.
 
-![The routed top level: four slices on the west edge, the spine and the session banks in the foot of the L](doc/images/layout.png)
+![The routed top level of the release 1.0 build (9d564ad, make readme-picture): four slices on the west edge, the spine and the session banks in the foot of the L](doc/images/layout.png)
 
 Release 1.0 is commit `9d564ad`, judged by one run of `make signoff` from a
 clean checkout (`runs/release_1_0.rst`). The slice signs off with

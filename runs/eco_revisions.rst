@@ -263,7 +263,7 @@ top, whole                      FAIL, -7.8 ps   FAIL, -7.8 ps
 top unchanged (own check)       pass            pass
 scan shift, gate-level bench    pass            pass
 clock spread                    pass            pass
-flat timing                     not finished    failed
+flat timing                     FAIL, -1.6 ps   failed
 ==============================  ==============  ==============
 
 Both revisions' slices have an IR drop of 0.56%, no DRC marker beyond the

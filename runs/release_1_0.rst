@@ -95,8 +95,12 @@ bench.
 Project checks
 --------------
 
-Every project check that ended passed, on the base and on each revision,
-except the flat timing of ``eco2``, which read its top's unfinished sign-off:
+Every project check passed on the base and on each revision except flat
+timing. Flat timing misses setup at SS in the functional mode by 4.4 ps on
+the base and 1.6 ps on ``eco1``, on the same path as the top's sign-off
+(``in3_pkt_valid`` into ``u_slice3/u_align.in_ready_q``), and passes its
+other sessions; ``eco2``'s read its top's unfinished sign-off folder and
+failed:
 
 ========================================  ==================  ==================  ==================
 Check                                     base                ``eco1``            ``eco2``
@@ -114,7 +118,9 @@ clock spread, top: top / slice port       12.0 / 20.4 ps      10.3 / 19.4 ps    
 registers from the common mean, SS
 same, FF                                  16.3 / 12.6 ps      15.3 / 12.2 ps      15.3 / 12.2 ps
 gate-level bench                          4 of 4 pass         6 of 6 pass         6 of 6 pass
-flat timing                               not finished        not finished        failed (see below)
+flat timing, func SS setup / hold         -4.4 / +36.4 ps     -1.6 / +36.4 ps     failed (below)
+flat timing, func FF setup / hold         +172.0 / +10.3 ps   +172.7 / +10.3 ps
+flat timing, shift SS setup, FF hold      +75.5, +10.3 ps     +75.5, not ended
 ========================================  ==================  ==================  ==================
 
 The floorplan and scan targets of both levels, the lookup latency (6
@@ -168,10 +174,51 @@ second ECO top sign-off                  FAIL    22 min
 top sign-off                             FAIL    95 min
 second ECO flat timing                   FAIL    29 min
 first ECO top sign-off                   FAIL    95 min
+flat timing                              FAIL    22 min
+first ECO flat timing                    FAIL    23 min
+slice to GDS and views                   PASS    3 min
+top to GDS and views                     PASS    8 min
+first ECO routing and cells              PASS    1 min
+second ECO routing and cells             PASS    1 min
+slice sign-off                           PASS    28 min
+top sign-off                             FAIL    95 min
+first ECO top                            PASS    3 min
+first ECO slice sign-off                 PASS    30 min
+first ECO top sign-off                   FAIL    95 min
+first ECO equivalence                    PASS    31 s
+first ECO bench                          PASS    46 s
+first ECO top unchanged                  PASS    55 s
+first ECO scan shift                     PASS    45 s
+first ECO clock spread                   PASS    1 min
+first ECO gate-level bench               PASS    2 min
+first ECO flat timing                    FAIL    23 min
+second ECO top                           PASS    3 min
+second ECO slice sign-off                PASS    70 min
+second ECO top sign-off                  FAIL    22 min
+second ECO equivalence                   PASS    21 s
+second ECO bench                         PASS    22 s
+second ECO top unchanged                 PASS    49 s
+second ECO scan shift                    PASS    35 s
+second ECO clock spread                  PASS    53 s
+second ECO gate-level bench              PASS    2 min
+second ECO flat timing                   FAIL    29 min
+slice targets                            PASS    1 s
+top targets                              PASS    2 s
+cell models of the gate-level benches    PASS    0 s
+scan shift                               PASS    5 s
+top scan shift                           PASS    19 s
+clock spread                             PASS    23 s
+top clock spread                         PASS    24 s
+flat timing                              FAIL    22 min
+lookup latency                           PASS    0 s
+unknown outputs                          PASS    0 s
+gate-level bench                         PASS    1 min
+hand-off views                           PASS    24 s
 =======================================  ======  ========
 
-The flat timing of the base and of ``eco1`` had not ended when this record
-was written.
+The run ended with ``eco1``'s flat timing, whose last session (shift at FF)
+had not ended when this record was written; its other three are in the
+table above.
 
 How the run was kept in the machine
 -----------------------------------

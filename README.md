@@ -141,7 +141,9 @@ Each open item stands in `signoff/pending` with its reason. In short:
   and signed off since. `eco1`'s top, the same layout, misses the same path
   by 7.8 ps, and `eco2`'s, in the run of its sign-off after the release run's was killed for memory, by 7.8 ps too. The revision tops sign off once the
   base top does.
-- Flat timing: in the release run, the base's and `eco1`'s had not ended when this was written, and `eco2`'s read its top's unfinished sign-off folder and failed.
+- Flat timing misses setup at SS by 4.4 ps (base) and 1.6 ps (`eco1`) on the
+  same ingress path, and passes its other sessions; `eco2`'s read its top's
+  unfinished sign-off folder and failed, and was not run again.
 - The sign-off's `frozen` check cannot judge an ECO revision's top, whose
   layout is the base top's by design: it stops with "frozen.start is the
   final layout itself" (tried again with the current sign-off, and with the

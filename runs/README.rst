@@ -217,7 +217,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - 4,926
    * - `release_1_0 <release_1_0.rst>`_
      - ``gtpu_encap``
-     - release 1.0, ``eco2``'s top: whole sign-off (run again on the same build), not ended; slack failed
+     - release 1.0, ``eco2``'s top: whole sign-off (run again on the same build), stopped before its end; slack failed
      - -7.8
      - -7.8
      - n/f

@@ -36,7 +36,7 @@ base           top       ``SIGNOFF FAIL gtpu_encap (not signed off): 28 passed;
 ``eco2``       slice     ``SIGNOFF PASS gtpu_slice_eco2: 30 passed; not applicable:
                          antenna, rebuilt, levels, faults`` (``--release``)
 ``eco2``       top       killed by the kernel for memory 22 minutes in (below);
-                         run again on the same build: slack failed (-7.8 ps, the same path); its verdict line had not been written when this record was
+                         run again on the same build: slack failed (-7.8 ps, the same path); it was stopped at 04:36 before its drc check ended, so it gave no verdict line
 =============  ========  ==========================================================
 
 The base top's ``record`` fails because ``runs/signoff.csv`` holds the
@@ -120,7 +120,7 @@ same, FF                                  16.3 / 12.6 ps      15.3 / 12.2 ps    
 gate-level bench                          4 of 4 pass         6 of 6 pass         6 of 6 pass
 flat timing, func SS setup / hold         -4.4 / +36.4 ps     -1.6 / +36.4 ps     failed (below)
 flat timing, func FF setup / hold         +172.0 / +10.3 ps   +172.7 / +10.3 ps
-flat timing, shift SS setup, FF hold      +75.5, +10.3 ps     +75.5, not ended
+flat timing, shift SS setup, FF hold      +75.5, +10.3 ps     +75.5, stopped  
 ========================================  ==================  ==================  ==================
 
 The floorplan and scan targets of both levels, the lookup latency (6
@@ -216,9 +216,9 @@ gate-level bench                         PASS    1 min
 hand-off views                           PASS    24 s
 =======================================  ======  ========
 
-The run ended with ``eco1``'s flat timing, whose last session (shift at FF)
-had not ended when this record was written; its other three are in the
-table above.
+``eco1``'s flat timing, the run's last step, was stopped at 04:36 in its
+last session (shift at FF), when the session's time ran out; its other
+three sessions are in the table above.
 
 How the run was kept in the machine
 -----------------------------------

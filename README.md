@@ -26,7 +26,7 @@ and `signoff/pending`.
 Every figure comes from the release run of commit `9d564ad` on a clean
 checkout (`runs/release_1_0.rst`), except the `eco2` top's, which comes
 from a run of that level's sign-off on the same build after the release
-run's own was killed for memory (its figures not yet written where marked n/f). The intermediate revision
+run's own was killed for memory (stopped at 04:36 before it ended; figures it did not reach are marked n/f). The intermediate revision
 `eco1` is in the release record.
 
 | Target | Limit | Slice, base | Top, base | Slice, `eco2` | Top, `eco2` |
@@ -49,7 +49,7 @@ run's own was killed for memory (its figures not yet written where marked n/f). 
 | Mutants caught (all, control) | 85%, 70% | 100%, 100% | 96.7%, 80.0% | 100%, 100% | n/f |
 | Late changes: cells added, moved | 150, 1,000 each | | | 138, 0 (`eco1` on the base); 2, 0 (`eco2` on `eco1`) | 0, 0 (`make eco2-top-frozen`) |
 | Power (TT, workload, SRAM views typical only: estimate) | none | 49.0 mW | 222.0 mW, each slice at its own 49.0 mW | 49.0 mW | n/f |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** with `--release` | **SIGNOFF FAIL** with `--release`: slack, and record (the figures of the layout that passed) | **SIGNOFF PASS** with `--release` | **not signed off**: slack fails; its run had not ended |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** with `--release` | **SIGNOFF FAIL** with `--release`: slack, and record (the figures of the layout that passed) | **SIGNOFF PASS** with `--release` | **not signed off**: slack fails; its run was stopped before its end |
 
 ## Release 1.0
 
@@ -68,7 +68,7 @@ the whole sign-off with `--release`; the revision tops, which have pending
 | `eco1` | slice | **SIGNOFF PASS** with `--release` (30 passed) |
 | `eco1` | top | **SIGNOFF FAIL**: `slack` (-7.8 ps, the same path); `frozen` and `goals` open under `tool:` rows |
 | `eco2` | slice | **SIGNOFF PASS** with `--release` (30 passed) |
-| `eco2` | top | killed for memory in the release run; run again on the same build: **not signed off**: `slack` fails (-7.8 ps, the same path); the run had not ended when this was written |
+| `eco2` | top | killed for memory in the release run; run again on the same build: **not signed off**: `slack` fails (-7.8 ps, the same path); the run was stopped at 04:36, before its drc check ended, and gave no verdict line |
 
 Not signed off: the top, in the base and in both revisions. Every miss is
 in `signoff/pending` with its figure.

@@ -3,7 +3,8 @@
 # top is placed or routed again.
 
 eco-top-lefs = $(addprefix $(KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
-    asap7sc7p5t_28_L_1x_220121a.lef fakeram7_2048x39.lef) $(CURDIR)/$(ECO_DIR)/$*/views/gtpu_slice.lef
+    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef) \
+    $(CURDIR)/$(ECO_DIR)/$*/views/gtpu_slice.lef
 
 # What each revision's top starts from
 eco-top-start-eco1 = $(ECO_TOP_BASE)
@@ -21,7 +22,7 @@ $(ECO_DIR)/%/top/6_final.def: $$(eco-top-start-$$*)/6_final.def
 # Timing views of the top over the revision's slice views, one session a
 # corner, with the top's own extraction, abstract and netlist
 $(ECO_DIR)/%/top/views/encap_views.ok: $(ECO_DIR)/%/views/slice_views.ok $(ECO_TOP_BASE)/6_final.odb \
-    $(ECO_TOP_BASE)/6_final.v flow/encap/views.tcl flow/encap/corners.tcl tools/hooks.tcl $(ENCAP_SDC)
+    $(ECO_TOP_BASE)/6_final.v flow/encap/views.tcl flow/encap/corners.tcl flow/encap/slvt.tcl tools/hooks.tcl $(ENCAP_SDC)
 	mkdir -p $(@D)
 	for corner in SS TT FF; do \
 	    CORNER=$$corner OUT=$(CURDIR)/$(@D) VIEWS=$(CURDIR)/$(ECO_DIR)/$*/views DESIGN=gtpu_encap \
@@ -34,11 +35,11 @@ $(ECO_DIR)/%/top/views/encap_views.ok: $(ECO_DIR)/%/views/slice_views.ok $(ECO_T
 # Layout: the top's DEF with the kit's cells and the revision's slice stream.
 # The technology file's LEF paths count from the DEF's folder.
 $(ECO_DIR)/%/top/6_final.gds: $(ECO_DIR)/%/top/6_final.def $(ECO_DIR)/%/6_final.gds $(ECO_DIR)/%/views/slice_views.ok \
-    flow/encap/stream.py
+    flow/encap/stream.py $(ENCAP_SLVT_GDS)
 	mkdir -p $(@D)/stream
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	    --output $(@D)/stream/asap7.lyt --lef-files $(eco-top-lefs) --reference-dir $(@D)
-	klayout -zz -rd design_name=gtpu_encap -rd in_def=$< -rd cell_files="$(SLICE_CELL_GDS)" \
+	klayout -zz -rd design_name=gtpu_encap -rd in_def=$< -rd cell_files="$(SLICE_CELL_GDS) $(ENCAP_SLVT_GDS)" \
 	    -rd block_files=$(ECO_DIR)/$*/6_final.gds -rd allow_empty='fake.*' -rd out_file=$@ \
 	    -rd tech_file=$(@D)/stream/asap7.lyt -r flow/encap/stream.py 2>&1 | tee $(ECO_DIR)/$*/logs/top_gds.log
 

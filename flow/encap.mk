@@ -7,6 +7,8 @@ ENCAP_RTL := $(addprefix rtl/,gtpu_encap.sv gtpu_apb.sv gtpu_regs.sv gtpu_counte
 ENCAP_MACRO_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib
 ENCAP_SDC ?= constraints/gtpu_encap.func.sdc
 ENCAP_FLOW := flow/encap/setup.tcl flow/checks.tcl flow/libraries.tcl flow/lefs.tcl
+# The super-low-threshold cells' stream, for the cells of the threshold swap
+ENCAP_SLVT_GDS := $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 ENCAP_ROUTE_FLOW := flow/encap/corners.tcl flow/encap/clock_report.tcl flow/encap/ingress.tcl flow/checks.tcl tools/hooks.tcl
 
 # Slice views, written where the sign-off configuration looks for them, from
@@ -33,7 +35,7 @@ encap-env = DESIGN=gtpu_encap RESULTS=$(CURDIR)/$(ENCAP) REPORTS=$(CURDIR)/$(ENC
     SDC=$(CURDIR)/$(ENCAP_SDC) VIEWS=$(CURDIR)/$(SLICE_VIEWS)
 
 .PHONY: encap encap-synth encap-views encap-floorplan encap-scan encap-pdn encap-global encap-stitch encap-place \
-    encap-picture encap-cts encap-grt encap-route encap-final encap-gds encap-route-picture encap-views-out clean-encap
+    encap-picture encap-cts encap-grt encap-route encap-vt encap-final encap-gds encap-route-picture encap-views-out clean-encap
 encap: encap-gds encap-picture encap-route-picture encap-views-out
 encap-synth: $(ENCAP)/1_synth.v
 encap-views: $(SLICE_VIEW_FILES)
@@ -47,6 +49,7 @@ encap-picture: $(ENCAP)/place.png
 encap-cts: $(ENCAP)/5_cts.odb
 encap-grt: $(ENCAP)/6_grt.odb
 encap-route: $(ENCAP)/6_route.odb
+encap-vt: $(ENCAP)/6_vt.odb
 encap-final: $(ENCAP)/6_final.odb
 encap-gds: $(ENCAP)/6_final.gds
 encap-route-picture: $(ENCAP)/route.png
@@ -70,10 +73,12 @@ $(ENCAP)/hash/picture.sha: flow/encap/picture.tcl $(ENCAP)/4_place.def
 $(ENCAP)/hash/cts.sha: flow/encap/cts.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP_SDC) $(SLICE_VIEW_FILES) $(ENCAP)/4_place.odb
 $(ENCAP)/hash/grt.sha: flow/encap/route_global.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP_SDC) $(ENCAP)/5_cts.odb
 $(ENCAP)/hash/route.sha: flow/encap/route_detail.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP_SDC) $(ENCAP)/6_grt.odb
-$(ENCAP)/hash/final.sha: flow/encap/final.tcl flow/encap/chains.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP_SDC) $(ENCAP)/6_route.odb
-$(ENCAP)/hash/gds.sha: flow/encap/stream.py $(ENCAP)/6_final.def $(SLICE)/6_final.gds
+$(ENCAP)/hash/vt.sha: flow/encap/vt_swap.tcl flow/encap/slvt.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP_SDC) $(ENCAP)/6_route.odb
+$(ENCAP)/hash/final.sha: flow/encap/final.tcl flow/encap/chains.tcl flow/encap/slvt.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP_SDC) \
+    $(ENCAP)/6_vt.odb
+$(ENCAP)/hash/gds.sha: flow/encap/stream.py $(ENCAP)/6_final.def $(SLICE)/6_final.gds $(ENCAP_SLVT_GDS)
 $(ENCAP)/hash/route_picture.sha: flow/encap/picture.tcl $(ENCAP)/6_final.def
-$(ENCAP)/hash/encap_views.sha: flow/encap/views.tcl flow/encap/corners.tcl tools/hooks.tcl $(ENCAP_SDC) $(SLICE_VIEW_FILES) \
+$(ENCAP)/hash/encap_views.sha: flow/encap/views.tcl flow/encap/corners.tcl flow/encap/slvt.tcl tools/hooks.tcl $(ENCAP_SDC) $(SLICE_VIEW_FILES) \
     $(ENCAP)/6_final.odb
 
 # The slices stay black boxes: their ports come from the slice RTL, their
@@ -130,20 +135,26 @@ $(ENCAP)/6_grt.odb: $(ENCAP)/hash/grt.sha
 $(ENCAP)/6_route.odb: $(ENCAP)/hash/route.sha
 	$(encap-env) $(PLACE_AND_ROUTE) flow/encap/route_detail.tcl 2>&1 | tee $(ENCAP)/logs/6_route.log
 
+# Threshold swap: an ECO of the routed database, with the swapped cells in
+# reports/6_vt_swaps.rpt
+$(ENCAP)/6_vt.odb: $(ENCAP)/hash/vt.sha
+	$(encap-env) $(PLACE_AND_ROUTE) flow/encap/vt_swap.tcl 2>&1 | tee $(ENCAP)/logs/6_vt.log
+
 $(ENCAP)/6_final.odb $(ENCAP)/6_final.def $(ENCAP)/6_final.v &: $(ENCAP)/hash/final.sha
 	$(encap-env) $(PLACE_AND_ROUTE) flow/encap/final.tcl 2>&1 | tee $(ENCAP)/logs/6_final.log
 
 # Layout stream: the kit's cells and the slice's own stream merged into the
-# DEF. The banks have no layout in the kit and stay empty cells. The
+# DEF, with the super-low-threshold cells that the top's threshold swap uses. The banks have no layout in the kit and stay empty cells. The
 # technology file's LEF paths count from the DEF's folder.
 ENCAP_GDS_LEFS := $(addprefix $(KIT)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_R_1x_220121a.lef \
-    asap7sc7p5t_28_L_1x_220121a.lef fakeram7_2048x39.lef) $(CURDIR)/$(SLICE_VIEWS)/gtpu_slice.lef
+    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_2048x39.lef) \
+    $(CURDIR)/$(SLICE_VIEWS)/gtpu_slice.lef
 
 $(ENCAP)/6_final.gds: $(ENCAP)/hash/gds.sha
 	mkdir -p $(ENCAP)/stream
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
 	    --output $(ENCAP)/stream/asap7.lyt --lef-files $(ENCAP_GDS_LEFS) --reference-dir $(ENCAP)
-	klayout -zz -rd design_name=gtpu_encap -rd in_def=$(ENCAP)/6_final.def -rd cell_files="$(SLICE_CELL_GDS)" \
+	klayout -zz -rd design_name=gtpu_encap -rd in_def=$(ENCAP)/6_final.def -rd cell_files="$(SLICE_CELL_GDS) $(ENCAP_SLVT_GDS)" \
 	    -rd block_files=$(SLICE)/6_final.gds -rd allow_empty='fake.*' -rd out_file=$@ \
 	    -rd tech_file=$(ENCAP)/stream/asap7.lyt -r flow/encap/stream.py 2>&1 | tee $(ENCAP)/logs/6_gds.log
 

@@ -40,6 +40,8 @@ foreach vt {RVT LVT} {
     }
     must read_liberty $::env(SEQ_LIB_DIR)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
 }
+# The super-low-threshold buffers and inverters of the top's threshold swap
+must read_liberty $lib_dir/asap7sc7p5t_INVBUF_SLVT_${corner}_nldm_220122.lib.gz
 foreach macro {fakeram7_64x256 fakeram_256x128 fakeregfile_64x64 fakeram7_2048x39} {
     must read_liberty $lib_dir/$macro.lib
 }

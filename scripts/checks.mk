@@ -30,13 +30,19 @@ $(SCAN_DIR)/gtpu_slice.v: $(SCAN_SLICE_DB) scripts/write_netlist.tcl
 	@mkdir -p $(@D)
 	DB=$< NETLIST=$@ $(PLACE_AND_ROUTE) scripts/write_netlist.tcl > $@.log 2>&1 || { cat $@.log; false; }
 
-# The kit's models are for RVT only. The LVT cells are the same functions, so
-# the models are copied under the LVT names for the run.
+# The kit's models are for RVT only. The LVT and super-low-threshold cells
+# are the same functions, so the models are copied under their names for the
+# run.
 $(OWN_CHECKS)/cells/%_L.v: $(CELL_MODELS)/%.v
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
 
-check-scan: $(scan-netlists) $(patsubst $(CELL_MODELS)/%.v,$(OWN_CHECKS)/cells/%_L.v,$(CELL_MODEL_FILES))
+$(OWN_CHECKS)/cells/%_SL.v: $(CELL_MODELS)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+check-scan: $(scan-netlists) $(patsubst $(CELL_MODELS)/%.v,$(OWN_CHECKS)/cells/%_L.v,$(CELL_MODEL_FILES)) \
+    $(patsubst $(CELL_MODELS)/%.v,$(OWN_CHECKS)/cells/%_SL.v,$(CELL_MODEL_FILES))
 	@mkdir -p $(SCAN_DIR)
 	@echo "scan check of $(SCAN_LEVEL) on $(scan-netlists) (from $(SCAN_DB))"
 	python3 scripts/scan_chains.py --top $(SCAN_LEVEL) --chains $(scan-chains-$(SCAN_LEVEL)) \

@@ -11,6 +11,9 @@ foreach vt {RVT LVT} {
     }
     read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
 }
+# The top's threshold swap after routing uses super-low-threshold buffers and
+# inverters.
+read_liberty [glob $lib_dir/asap7sc7p5t_INVBUF_SLVT_${corner}_nldm_*.lib.gz]
 
 # The SRAMs have a typical view only, which serves every corner.
 foreach macro {fakeram7_64x256 fakeram_256x128 fakeregfile_64x64} {

@@ -5,6 +5,7 @@ set lef_dir $platform/lef
 read_lef $lef_dir/asap7_tech_1x_201209.lef
 read_lef $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef
 read_lef $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef
 foreach lef $::env(MACRO_LEFS) {
     read_lef $lef
 }

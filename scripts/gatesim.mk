@@ -19,14 +19,20 @@ gatesim-kit-models := $(addprefix $(gatesim-kit)/,$(addprefix asap7sc7p5t_,AO_RV
     SIMPLE_RVT_TT_201020.v INVBUF_RVT_TT_201020.v) empty.v)
 gatesim-own-models := $(addprefix tb/models/,$(addsuffix _ASAP7_75t_R.sv,ICGx1 ICGx2 ICGx3 ICGx4 ICGx5))
 gatesim-lvt-models := $(patsubst $(gatesim-kit)/%.v,$(GATESIM_DIR)/cells/%_L.v,$(gatesim-kit-models)) \
-    $(patsubst tb/models/%_R.sv,$(GATESIM_DIR)/cells/%_L.sv,$(gatesim-own-models))
+    $(patsubst tb/models/%_R.sv,$(GATESIM_DIR)/cells/%_L.sv,$(gatesim-own-models)) \
+    $(patsubst $(gatesim-kit)/%.v,$(GATESIM_DIR)/cells/%_SL.v,$(filter-out %/empty.v,$(gatesim-kit-models)))
 gatesim-models := $(gatesim-kit-models) $(gatesim-lvt-models) tb/models/flops.sv $(gatesim-own-models) \
     $(wildcard macros/*.v)
 
-# The kit has RVT models only, and the LVT cells have the same functions.
+# The kit has RVT models only, and the LVT and super-low-threshold cells have
+# the same functions.
 $(GATESIM_DIR)/cells/%_L.v: $(gatesim-kit)/%.v
 	@mkdir -p $(@D)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(GATESIM_DIR)/cells/%_SL.v: $(gatesim-kit)/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
 
 $(GATESIM_DIR)/cells/%_L.sv: tb/models/%_R.sv
 	@mkdir -p $(@D)

@@ -4,7 +4,10 @@ source $::env(TOOL_HOOKS)
 source $::env(FLOW_DIR)/encap/corners.tcl
 source $::env(FLOW_DIR)/encap/chains.tcl
 source $::env(FLOW_DIR)/encap/clock_report.tcl
-read_db $::env(RESULTS)/6_route.odb
+source $::env(FLOW_DIR)/encap/slvt.tcl
+read_slvt_liberty SS ss
+read_slvt_liberty FF ff
+read_db $::env(RESULTS)/6_vt.odb
 
 set reports $::env(RESULTS)/reports
 file mkdir $reports

@@ -19,6 +19,8 @@ foreach vt {RVT LVT} {
     }
     read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
 }
+source $::env(FLOW_DIR)/encap/slvt.tcl
+read_slvt_liberty $corner
 read_liberty $lib_dir/fakeram7_2048x39.lib
 read_liberty $::env(VIEWS)/gtpu_slice_$corner_name.lib
 read_db $::env(RESULTS)/6_final.odb

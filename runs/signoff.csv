@@ -3,16 +3,16 @@ gtpu_encap,bench_cycles,38387
 gtpu_encap,bench_egress_efficiency_pct,100
 gtpu_encap,bench_hotbank_distinct_efficiency_pct,50.05
 gtpu_encap,bench_hotbank_shared_efficiency_pct,100
-gtpu_encap,cell_area_um2,2616.42
+gtpu_encap,cell_area_um2,2722.92
 gtpu_encap,core_area_um2,196297
 gtpu_encap,die_area_um2,196297
 gtpu_encap,excepted_endpoints,356
 gtpu_encap,exceptions,18
-gtpu_encap,hold_slack_ns,0.01159
+gtpu_encap,hold_slack_ns,0.010294
 gtpu_encap,max_delays_ns,0.8888
 gtpu_encap,period_ns,0.8888
 gtpu_encap,power_mw,221.891
-gtpu_encap,setup_slack_ns,0.012951
+gtpu_encap,setup_slack_ns,0.006074
 gtpu_encap,synth_cells,10552
 gtpu_encap,timed_endpoints,17908
 gtpu_encap,wire_length_um,318198

@@ -170,7 +170,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - 0 beyond stock rules
      - see record
-   * - `release_1_0 <release_1_0.rst>`_
+   * - `release_1_0_9d564ad <release_1_0_9d564ad.rst>`_
      - ``gtpu_slice``
      - release 1.0, clean checkout: whole sign-off with ``--release``, SIGNOFF PASS
      - +10.7
@@ -179,7 +179,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - 0 beyond stock rules
      - 4,916
-   * - `release_1_0 <release_1_0.rst>`_
+   * - `release_1_0_9d564ad <release_1_0_9d564ad.rst>`_
      - ``gtpu_encap``
      - release 1.0, clean checkout: whole sign-off with ``--release``, SIGNOFF FAIL (slack, record)
      - -9.9
@@ -188,7 +188,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - 0 beyond stock rules
      - 2,723 own
-   * - `release_1_0 <release_1_0.rst>`_
+   * - `release_1_0_9d564ad <release_1_0_9d564ad.rst>`_
      - ``gtpu_slice``
      - release 1.0, ``eco1``: whole sign-off with ``--release``, SIGNOFF PASS
      - +11.0
@@ -197,7 +197,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - 0 beyond stock rules
      - 4,926
-   * - `release_1_0 <release_1_0.rst>`_
+   * - `release_1_0_9d564ad <release_1_0_9d564ad.rst>`_
      - ``gtpu_encap``
      - release 1.0, ``eco1``'s top: whole sign-off, SIGNOFF FAIL (slack; frozen and goals open)
      - -7.8
@@ -206,7 +206,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - 0 beyond stock rules
      - 2,723 own
-   * - `release_1_0 <release_1_0.rst>`_
+   * - `release_1_0_9d564ad <release_1_0_9d564ad.rst>`_
      - ``gtpu_slice``
      - release 1.0, ``eco2``: whole sign-off with ``--release``, SIGNOFF PASS
      - +10.2
@@ -215,7 +215,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - 0 beyond stock rules
      - 4,926
-   * - `release_1_0 <release_1_0.rst>`_
+   * - `release_1_0_9d564ad <release_1_0_9d564ad.rst>`_
      - ``gtpu_encap``
      - release 1.0, ``eco2``'s top: whole sign-off (run again on the same build), stopped before its end; slack failed
      - -7.8
@@ -224,3 +224,12 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - n/f
      - n/f own
+   * - `top_vt_swap <top_vt_swap.rst>`_
+     - ``gtpu_encap``
+     - threshold swap of 26 buffers on the routed top; sign-off ``--only`` slack, lvs and others
+     - +6.1
+     - 0
+     - +10.3 (FF)
+     - routed, unchanged
+     - drc in the release run
+     - 2,723 own

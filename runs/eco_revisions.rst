@@ -246,7 +246,7 @@ stands in and passed on both (no cell added, removed, resized or moved).
 Release 1.0
 -----------
 
-The release run (``runs/release_1_0.rst``, a clean checkout of commit
+The first release run (``runs/release_1_0_9d564ad.rst``, a clean checkout of commit
 ``9d564ad``) built both revisions again from an empty build folder, with
 the ECO's own four threads, and judged them:
 

@@ -1,5 +1,10 @@
-Release 1.0: both revisions at both levels from a clean checkout
-================================================================
+Release 1.0, first run: both revisions at both levels from a clean checkout of 9d564ad
+======================================================================================
+
+The top missed setup in this run, and release 1.0 was run again on
+``06594e3`` after the fix in ``top_vt_swap.rst``; that run's record is
+``release_1_0.rst``.
+
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran once on a clean checkout of
 commit ``9d564ad`` with an empty build folder, starting at 01:58 UTC. It

@@ -118,7 +118,8 @@ endef
 $(foreach id,$(RELEASE_STEP_IDS),$(eval $(call release-step,$(id))))
 
 # Cell models that several benches read, written once before they start
-check-models: $$(gatesim-lvt-models) $$(patsubst $$(CELL_MODELS)/%.v,$$(OWN_CHECKS)/cells/%_L.v,$$(CELL_MODEL_FILES))
+check-models: $$(gatesim-lvt-models) $$(patsubst $$(CELL_MODELS)/%.v,$$(OWN_CHECKS)/cells/%_L.v,$$(CELL_MODEL_FILES)) \
+    $$(patsubst $$(CELL_MODELS)/%.v,$$(OWN_CHECKS)/cells/%_SL.v,$$(CELL_MODEL_FILES))
 
 # A sign-off run waits for one of SIGNOFF_SLOTS locks and holds it to its end.
 signoff-slot = slot=; while [ -z "$$slot" ]; do \

@@ -231,5 +231,5 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - 0
      - +10.3 (FF)
      - routed, unchanged
-     - drc in the release run
+     - 0 beyond stock rules (``--only drc``)
      - 2,723 own

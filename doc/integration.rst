@@ -67,10 +67,17 @@ ports, and this gives them part of the egress data's.
 Hand-off views
 --------------
 
-In release 1.0 the slice views of both revisions come from signed-off
-slices. The top's views come from a top that does not sign off: it misses
-setup at SS by 9.9 ps (base) and 7.8 ps (``eco2``) on ``in3_pkt_valid``
-into slice 3, and its hold and every other check pass (``signoff/pending``).
+In release 1.0 the views of every level come from a layout that the
+release run judged: the base slice, the base top and ``eco2``'s slice sign
+off with ``--release``, and ``eco2``'s top, which is the base top's layout
+with ``eco2``'s slice in each slice instance, is described in the
+README's release section.
+
+The top's layout holds 26 SLVT buffers, put in by the threshold swap after
+routing (``flow/encap/vt_swap.tcl``, listed in
+``build/gtpu_encap/reports/6_vt_swaps.rpt``) on seven of slice 3's ingress
+paths and on the ``out0_ready`` and ``out1_ready`` inputs. Every other cell of both levels is LVT or RVT. The chip's own
+verification of the block needs the kit's SLVT cells beside the others.
 
 ``make handoff`` writes one folder for each delivered revision (the base
 and ``eco2``) and level under ``build/handoff``, with a checksum list:

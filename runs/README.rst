@@ -233,3 +233,57 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed, unchanged
      - 0 beyond stock rules (``--only drc``)
      - 2,723 own
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``gtpu_slice``
+     - release 1.0 (06594e3), clean checkout: whole sign-off with ``--release``, SIGNOFF PASS
+     - +10.7
+     - 0
+     - +16.0 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 4,916
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``gtpu_encap``
+     - release 1.0 (06594e3), clean checkout: whole sign-off with ``--release``, SIGNOFF PASS
+     - +6.1
+     - 0
+     - +10.3 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 2,723 own
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``gtpu_slice``
+     - release 1.0, ``eco1``: whole sign-off with ``--release``, SIGNOFF PASS
+     - +11.0
+     - 0
+     - +12.5 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 4,926
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``gtpu_encap``
+     - release 1.0, ``eco1``'s top: whole sign-off, SIGNOFF OPEN (frozen, goals)
+     - +8.2
+     - 0
+     - +10.3 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 2,723 own
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``gtpu_slice``
+     - release 1.0, ``eco2``: whole sign-off with ``--release``, SIGNOFF PASS
+     - +10.2
+     - 0
+     - +12.5 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 4,926
+   * - `release_1_0 <release_1_0.rst>`_
+     - ``gtpu_encap``
+     - release 1.0, ``eco2``'s top: whole sign-off, SIGNOFF OPEN (frozen, goals)
+     - +8.2
+     - 0
+     - +10.3 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 2,723 own

@@ -271,8 +271,37 @@ stock rules, and caught every mutant. The tops fail because the base top's
 clean build misses one ingress path at SS (``in3_pkt_valid`` into slice 3,
 -9.9 ps at the base); the revision tops are that layout.
 
+Release 1.0, second run
+-----------------------
+
+The release run of ``06594e3`` (``runs/release_1_0.rst``), with the base
+top's threshold swap (``runs/top_vt_swap.rst``), built both revisions again
+from an empty build folder and judged them:
+
+==============================  ==============  ==============
+Check                           ``eco1``        ``eco2``
+==============================  ==============  ==============
+cells added, moved (slice)      138, 0          2, 0
+cells removed, resized          25, 0           0, 0
+equivalence to patched RTL      EQUIVALENT      EQUIVALENT
+whole bench (every run)         12 of 12 pass   12 of 12 pass
+slice, whole with --release     SIGNOFF PASS    SIGNOFF PASS
+slice setup SS, hold FF         +11.0, +12.5    +10.2, +12.5
+top, whole                      SIGNOFF OPEN    SIGNOFF OPEN
+top setup SS, hold FF           +8.2, +10.3     +8.2, +10.3
+top unchanged (own check)       pass            pass
+scan shift, gate-level bench    pass            pass
+clock spread                    pass            pass
+flat timing (func SS setup)     pass, +14.4     pass, +14.4
+==============================  ==============  ==============
+
+Each revision top passed 28 checks and failed none; ``frozen`` and the
+goals that take its figures stay open under their ``tool:`` rows, so the
+revision tops are not signed off.
+
 What is open
 ------------
 
-* The tops of both revisions miss setup on the base top's ingress path
-  (above, and ``signoff/pending``); they sign off once the base top does.
+* The revision tops end SIGNOFF OPEN on the sign-off's ``frozen`` check
+  and goals, which cannot judge an unchanged top (``signoff/pending``);
+  ``make ecoN-top-frozen`` stands in and passes.

@@ -28,11 +28,28 @@ gtpu_encap_eco1,exceptions,18
 gtpu_encap_eco1,hold_slack_ns,0.010294
 gtpu_encap_eco1,max_delays_ns,0.8888
 gtpu_encap_eco1,period_ns,0.8888
-gtpu_encap_eco1,power_mw,222.064
-gtpu_encap_eco1,setup_slack_ns,-0.007784
+gtpu_encap_eco1,power_mw,222.065
+gtpu_encap_eco1,setup_slack_ns,0.008176
 gtpu_encap_eco1,synth_cells,10552
 gtpu_encap_eco1,timed_endpoints,17908
 gtpu_encap_eco1,wire_length_um,318004
+gtpu_encap_eco2,bench_cycles,38571
+gtpu_encap_eco2,bench_egress_efficiency_pct,100
+gtpu_encap_eco2,bench_hotbank_distinct_efficiency_pct,61.96
+gtpu_encap_eco2,bench_hotbank_shared_efficiency_pct,100
+gtpu_encap_eco2,cell_area_um2,2722.92
+gtpu_encap_eco2,core_area_um2,196297
+gtpu_encap_eco2,die_area_um2,196297
+gtpu_encap_eco2,excepted_endpoints,356
+gtpu_encap_eco2,exceptions,18
+gtpu_encap_eco2,hold_slack_ns,0.010294
+gtpu_encap_eco2,max_delays_ns,0.8888
+gtpu_encap_eco2,period_ns,0.8888
+gtpu_encap_eco2,power_mw,222.093
+gtpu_encap_eco2,setup_slack_ns,0.008179
+gtpu_encap_eco2,synth_cells,10552
+gtpu_encap_eco2,timed_endpoints,17908
+gtpu_encap_eco2,wire_length_um,318004
 gtpu_slice,bench_cycles,38387
 gtpu_slice,bench_egress_efficiency_pct,100
 gtpu_slice,bench_hotbank_distinct_efficiency_pct,50.05

@@ -40,8 +40,9 @@ on a setup or hold miss, or on more than 200 cells to swap. The final
 stage then writes the database, DEF and netlist from ``6_vt.odb``.
 
 It swapped 26 cells: the three ``BUFx12f`` of ``in3_pkt_valid``, the
-input buffers of ``out0_ready`` and ``out1_ready``, and the buffers of the
-other ingress paths of slices 2 and 3 under 20 ps. That is 0.1% of the
+input buffers of ``out0_ready`` and ``out1_ready``, and the buffers of six
+more ingress paths of slice 3 (``in3_pkt_data[239]`` and ``[178]``,
+``in3_desc_data[60]``, ``[23]`` and ``[3]``, ``in3_desc_empty[3]``). That is 0.1% of the
 top's 21,910 placed cells, against the specification's 25% ceiling on
 SLVT cells. Every later step that reads the top now reads the SLVT cells'
 abstract, Liberty (buffers and inverters) and models: the final stage, the

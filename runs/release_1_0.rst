@@ -1,0 +1,161 @@
+Release 1.0: both revisions at both levels from a clean checkout
+================================================================
+
+``make signoff SIGNOFF_FLAGS=--record`` ran once on a clean checkout of
+commit ``06594e3`` with an empty build folder, from 05:31 to 08:51 UTC. It
+built the base's slice and top from RTL to GDS and views (the top with the
+threshold swap of ``top_vt_swap.rst``), applied both late changes
+(``eco1`` on the base's routed slice, ``eco2`` on ``eco1``'s), built each
+revision's top, judged the six levels, ran every project check on the base
+and on each revision, and wrote the hand-off views. Steps ran four at a
+time, with at most two sign-offs at once on seven cores each; the flow's
+stages kept their pinned thread counts (slice 6, top 8, ECO 4). Nothing was
+done by hand during the run. An earlier release run, on ``9d564ad``, is in
+``release_1_0_9d564ad.rst``.
+
+Each level was judged once. A level with no row in ``signoff/pending`` ran
+the whole sign-off with ``--release``; the two revision tops, whose
+``frozen`` check and goals stand open under ``tool:`` rows, ran the whole
+sign-off without it and recorded their figures (copied into
+``runs/signoff.csv``).
+
+Verdicts
+--------
+
+=============  ========  ==========================================================
+Revision       Level     Verdict line of the release run
+=============  ========  ==========================================================
+base           slice     ``SIGNOFF PASS gtpu_slice: 29 passed; not applicable:
+                         frozen, antenna, rebuilt, levels, faults`` (``--release``)
+base           top       ``SIGNOFF PASS gtpu_encap: 30 passed; not applicable:
+                         frozen, antenna, rebuilt, faults`` (``--release``)
+``eco1``       slice     ``SIGNOFF PASS gtpu_slice_eco1: 30 passed; not applicable:
+                         antenna, rebuilt, levels, faults`` (``--release``)
+``eco1``       top       ``SIGNOFF OPEN gtpu_encap_eco1 (not signed off): 28 passed;
+                         open: frozen, goals; not applicable: antenna, rebuilt,
+                         faults, record``
+``eco2``       slice     ``SIGNOFF PASS gtpu_slice_eco2: 30 passed; not applicable:
+                         antenna, rebuilt, levels, faults`` (``--release``)
+``eco2``       top       ``SIGNOFF OPEN gtpu_encap_eco2 (not signed off): 28 passed;
+                         open: frozen, goals; not applicable: antenna, rebuilt,
+                         faults, record``
+=============  ========  ==========================================================
+
+Five levels pass everything they check; the base's two levels and both
+revision slices are signed off. The revision tops fail nothing: their only
+open items are the ``frozen`` check, which stops with "frozen.start is the
+final layout itself" (sign-off 1.6d, tried again in this run) since a
+revision's top is by design the base top's layout, and the goals
+``cells_added`` and ``cells_moved``, which take their figures from that
+check. ``make eco1-top-frozen`` and ``make eco2-top-frozen`` stand in and
+passed (no cell added, removed, resized or moved; the DEFs are equal). A
+revision top is therefore not signed off: only SIGNOFF PASS is.
+
+Figures
+-------
+
+==========================================  =========  =========  =========  =========  =========  =========
+Figure                                      Slice      Top        Slice      Top        Slice      Top
+                                            base       base       ``eco1``   ``eco1``   ``eco2``   ``eco2``
+==========================================  =========  =========  =========  =========  =========  =========
+setup slack, SS (``func``)                  +10.7 ps   +6.1 ps    +11.0 ps   +8.2 ps    +10.2 ps   +8.2 ps
+hold slack, FF                              +16.0 ps   +10.3 ps   +12.5 ps   +10.3 ps   +12.5 ps   +10.3 ps
+setup slack, SS (``shift``)                 +4.94 ns   +75.5 ps   +4.94 ns   +75.5 ps   +4.94 ns   +75.5 ps
+static IR drop (TT, workload)               0.56%      0.45%      0.56%      0.45%      0.56%      0.45%
+power (TT, workload, estimate)              49.0 mW    222.0 mW   49.0 mW    222.1 mW   49.0 mW    222.1 mW
+placed cells, no fill or taps               30,630     21,910     30,743     21,910     30,745     21,910
+cells after synthesis                       21,996     10,552     22,098     10,552     22,412     10,552
+coverage, lines and branches                99.2,      99.1,      99.6,      99.3,      99.6,      99.3,
+                                            98.2%      98.4%      99.4%      99.1%      99.4%      99.1%
+mutants, all and control                    100,       96.7,      100,       96.7,      100,       96.7,
+                                            100%       80.0%      100%       80.0%      100%       80.0%
+DRC markers beyond stock rules, LVS         0, pass    0, pass    0, pass    0, pass    0, pass    0, pass
+==========================================  =========  =========  =========  =========  =========  =========
+
+The top's worst setup path at SS is still ``in3_pkt_valid`` into slice 3
+(+6.1 ps in the base, +8.2 ps over the revisions' slice views). The
+revision tops have the base top's cells; their power, IR drop, coverage
+and slack differ only through the revision's slice views and bench.
+
+Project checks
+--------------
+
+Every project check passed on the base and on each revision:
+
+========================================  ==================  ==================  ==================
+Check                                     base                ``eco1``            ``eco2``
+========================================  ==================  ==================  ==================
+cells added, moved (slice; 150, 1,000)    (start)             138, 0              2, 0
+cells removed, resized (slice)            (start)             25, 0               0, 0
+equivalence to the (patched) RTL          (sign-off equiv)    EQUIVALENT          EQUIVALENT
+whole bench, every run                    (sign-off bench)    12 of 12 pass       12 of 12 pass
+top unchanged (own check)                 (start)             pass                pass
+scan shift, slice and top                 pass                pass                pass
+clock spread, slice (port regs, SS)       11.7 ps             10.6 ps             10.6 ps
+clock spread, top: top / slice port       12.0 / 20.4 ps      10.3 / 19.4 ps      10.3 / 19.4 ps
+registers from the common mean, SS
+same, FF                                  16.3 / 12.6 ps      15.3 / 12.2 ps      15.3 / 12.2 ps
+gate-level bench                          4 of 4 pass         6 of 6 pass         6 of 6 pass
+flat timing, func SS setup / hold         +11.6 / +36.4 ps    +14.4 / +36.4 ps    +14.4 / +36.4 ps
+flat timing, func FF setup / hold         +173.5 / +10.3 ps   +174.1 / +10.3 ps   +174.1 / +10.3 ps
+flat timing, shift SS setup / FF hold     +75.5 / +10.3 ps    +75.5 / +10.3 ps    +75.5 / +10.3 ps
+========================================  ==================  ==================  ==================
+
+The floorplan and scan targets of both levels (the top's SLVT share
+included), the lookup latency (6 cycles) and the unknown-output check
+passed, and ``make handoff`` wrote the views of the base and of ``eco2`` at
+both levels into ``build/handoff``: GDS, LEF, Liberty and SPEF at SS, TT
+and FF, the netlist and the SDC of each mode, with a ``SHA256SUMS`` in each
+folder.
+
+Steps
+-----
+
+Results in the order the steps ended; a sign-off step's time includes its
+wait for a slot (the second revision's slice waited for the two tops).
+
+=======================================  ======  ========
+Step                                     Result  Time
+=======================================  ======  ========
+unknown outputs                          PASS    0 s
+cell models of the gate-level benches    PASS    0 s
+lookup latency                           PASS    0 s
+slice to GDS and views                   PASS    3 min
+slice targets                            PASS    1 s
+scan shift                               PASS    4 s
+clock spread                             PASS    18 s
+first ECO routing and cells              PASS    1 min
+second ECO routing and cells             PASS    3 min
+first ECO equivalence                    PASS    42 s
+first ECO bench                          PASS    1 min
+top to GDS and views                     PASS    16 min
+second ECO equivalence                   PASS    39 s
+second ECO bench                         PASS    47 s
+second ECO scan shift                    PASS    1 min
+second ECO gate-level bench              PASS    4 min
+top targets                              PASS    2 s
+top scan shift                           PASS    22 s
+top clock spread                         PASS    23 s
+gate-level bench                         PASS    2 min
+first ECO top                            PASS    4 min
+first ECO scan shift                     PASS    1 min
+first ECO clock spread                   PASS    1 min
+first ECO gate-level bench               PASS    3 min
+second ECO top                           PASS    2 min
+first ECO top unchanged                  PASS    34 s
+second ECO top unchanged                 PASS    28 s
+second ECO clock spread                  PASS    45 s
+hand-off views                           PASS    24 s
+slice sign-off                           PASS    40 min
+first ECO slice sign-off                 PASS    41 min
+top sign-off                             PASS    62 min
+first ECO top sign-off                   OPEN    61 min
+flat timing                              PASS    19 min
+first ECO flat timing                    PASS    19 min
+second ECO slice sign-off                PASS    116 min
+second ECO top sign-off                  OPEN    56 min
+second ECO flat timing                   PASS    19 min
+=======================================  ======  ========
+
+``make signoff`` exits 1 because a step that ends OPEN is not a pass: the
+two revision tops.

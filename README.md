@@ -9,69 +9,71 @@ partitions (`gtpu_slice`) sit in a column under an L-shaped top
 (`gtpu_encap`), which holds the 8,192-entry session table, the APB registers
 and the counters.
 
-![The routed top level of the release 1.0 build (9d564ad, make readme-picture): four slices on the west edge, the spine and the session banks in the foot of the L](doc/images/layout.png)
+![The routed top level of the release 1.0 build (06594e3, make readme-picture): four slices on the west edge, the spine and the session banks in the foot of the L](doc/images/layout.png)
 
-Release 1.0 is commit `9d564ad`, judged by one run of `make signoff` from a
-clean checkout (`runs/release_1_0.rst`). The slice signs off with
-**SIGNOFF PASS** under `--release` in the base and in both ECO revisions.
-The top does not: its clean build misses setup at SS by 9.9 ps on one
-ingress path (`in3_pkt_valid` into slice 3), and the revision tops, which
-are that same layout, miss the same path. An earlier build of the same
-inputs had signed the top off (+13.0 ps at `f622d79`), with a placement
-that the flow had kept from older slice views. See "What is open" below,
-and `signoff/pending`.
+Release 1.0 is commit `06594e3`, judged by one run of `make signoff` from a
+clean checkout (`runs/release_1_0.rst`). The base signs off at both levels
+with **SIGNOFF PASS** under `--release`, and the slice of each ECO revision
+does too. The tops of the revisions, which are the base top's layout with
+the revision's slice inside, fail no check, but end **SIGNOFF OPEN**: the
+sign-off's `frozen` check cannot judge a top whose layout is unchanged by
+design, and the project's own check stands in for it. See "What is open"
+below, and `signoff/pending`.
 
 ## Targets and results
 
-Every figure comes from the release run of commit `9d564ad` on a clean
-checkout (`runs/release_1_0.rst`), except the `eco2` top's, which comes
-from a run of that level's sign-off on the same build after the release
-run's own was killed for memory (stopped at 04:36 before it ended; figures it did not reach are marked n/f). The intermediate revision
-`eco1` is in the release record.
+Every figure comes from the release run of commit `06594e3` on a clean
+checkout (`runs/release_1_0.rst`). The intermediate revision `eco1` is in
+the release record.
 
 | Target | Limit | Slice, base | Top, base | Slice, `eco2` | Top, `eco2` |
 | --- | --- | --- | --- | --- | --- |
-| Setup at SS, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0 | +10.7 ps | **-9.9 ps** (`in3_pkt_valid` into slice 3) | +10.2 ps | **-7.8 ps** (the same path) |
-| Hold at FF, 8 ps uncertainty | slack >= 0 | +16.0 ps | +10.3 ps | +12.5 ps | n/f |
-| Scan shift at 100 MHz (`shift` mode) | slack >= 0 | +4.94 ns setup, +16.0 ps hold | +75.5 ps setup, +10.3 ps hold | +4.94 ns setup, +12.5 ps hold | n/f |
+| Setup at SS, 5% OCV, 27 ps uncertainty | 888.8 ps, slack >= 0 | +10.7 ps | +6.1 ps | +10.2 ps | +8.2 ps |
+| Hold at FF, 8 ps uncertainty | slack >= 0 | +16.0 ps | +10.3 ps | +12.5 ps | +10.3 ps |
+| Scan shift at 100 MHz (`shift` mode) | slack >= 0 | +4.94 ns setup, +16.0 ps hold | +75.5 ps setup, +10.3 ps hold | +4.94 ns setup, +12.5 ps hold | +75.5 ps setup, +10.3 ps hold |
 | Port budgets (355 ps `in*`, 445 ps `out*`, 4.5 ns APB) | sign-off `sdc` | partition budgets, pass | pass | pass | pass |
+| Flat timing, both levels together (`make check-flat`, func SS setup, FF hold) | slack >= 0 | | +11.6 ps, +10.3 ps | | +14.4 ps, +10.3 ps |
 | Port registers around the common mean, both levels (`make check-clocks`, SS) | 30 ps | 11.7 ps | top 12.0 ps, slices 20.4 ps | 10.6 ps | top 10.3 ps, slices 19.4 ps |
 | Outline | 20,900 and 196,300 um2 | 200.448 x 104.22 um (20,891 um2) | 451.0 x 435.24 um box, L of 147,223 um2 | frozen | frozen |
 | Routing layers | M6 slice, M7 top | M6 | M7 | M6 | M7 |
-| Static IR drop (TT, workload) | 2.0% slice, 1.0% top | 0.56% | 0.45% | 0.56% | n/f |
-| Whole design: placed cells (no fill or taps) | about 120,000 | 30,630 a slice | 144,430 (four slices and the top's 21,910) | 30,745 a slice | the base top's |
+| Static IR drop (TT, workload) | 2.0% slice, 1.0% top | 0.56% | 0.45% | 0.56% | 0.45% |
+| Whole design: placed cells (no fill or taps) | about 120,000 | 30,630 a slice | 144,430 (four slices and the top's 21,910) | 30,745 a slice | 144,890 (the base top's 21,910) |
 | Whole design: SRAM macros | 32 | 7 a slice | 32 (28 in the slices, 4 banks) | 7 a slice | 32 |
+| SLVT cells | at most 25% | 0 | 26 of the top's 21,910 (0.1%), from the threshold swap | 0 | the base top's |
 | Session lookup, request to context | 10 cycles | | 6 cycles (`make check-latency`) | | |
-| Egress efficiency, sustained workload | 99% | | 100.00% (bench `workload`) | | n/f |
+| Egress efficiency, sustained workload | 99% | | 100.00% (bench `workload`) | | 100.00% |
 | Cells after synthesis | 52,000 and 32,000 (ceilings) | 21,996 | 10,552 own | 22,412 (revision RTL) | 10,552 own |
-| DRC (kit deck, beyond stock rules) and LVS | none | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | n/f |
-| Coverage (lines, branches) | 90% | 99.2%, 98.2% | 99.1%, 98.4% | 99.6%, 99.4% | n/f |
-| Mutants caught (all, control) | 85%, 70% | 100%, 100% | 96.7%, 80.0% | 100%, 100% | n/f |
+| DRC (kit deck, beyond stock rules) and LVS | none | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
+| Coverage (lines, branches) | 90% | 99.2%, 98.2% | 99.1%, 98.4% | 99.6%, 99.4% | 99.3%, 99.1% |
+| Mutants caught (all, control) | 85%, 70% | 100%, 100% | 96.7%, 80.0% | 100%, 100% | 96.7%, 80.0% |
 | Late changes: cells added, moved | 150, 1,000 each | | | 138, 0 (`eco1` on the base); 2, 0 (`eco2` on `eco1`) | 0, 0 (`make eco2-top-frozen`) |
-| Power (TT, workload, SRAM views typical only: estimate) | none | 49.0 mW | 222.0 mW, each slice at its own 49.0 mW | 49.0 mW | n/f |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** with `--release` | **SIGNOFF FAIL** with `--release`: slack, and record (the figures of the layout that passed) | **SIGNOFF PASS** with `--release` | **not signed off**: slack fails; its run was stopped before its end |
+| Power (TT, workload, SRAM views typical only: estimate) | none | 49.0 mW | 222.0 mW, each slice at its own 49.0 mW | 49.0 mW | 222.1 mW |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** with `--release` | **SIGNOFF PASS** with `--release` | **SIGNOFF PASS** with `--release` | **SIGNOFF OPEN**, not signed off: `frozen` and `goals` open under `tool:` rows, nothing failed |
 
 ## Release 1.0
 
-Release 1.0 is commit `9d564ad`. One run of `make signoff
+Release 1.0 is commit `06594e3`. One run of `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of it, with an empty build
 folder, built the base and both ECO revisions at both levels, judged each
 level, ran every project check on each revision and wrote the hand-off
-views (`runs/release_1_0.rst`). A level with no pending row is judged by
-the whole sign-off with `--release`; the revision tops, which have pending
-`tool:` rows, by the whole sign-off without it.
+views, with nothing done by hand (`runs/release_1_0.rst`). A level with no
+pending row is judged by the whole sign-off with `--release`; the revision
+tops, which have pending `tool:` rows, by the whole sign-off without it.
 
 | Revision | Level | Verdict |
 | --- | --- | --- |
 | base | slice | **SIGNOFF PASS** with `--release` (29 passed) |
-| base | top | **SIGNOFF FAIL** with `--release`: `slack` (-9.9 ps at SS, one path) and `record` |
+| base | top | **SIGNOFF PASS** with `--release` (30 passed) |
 | `eco1` | slice | **SIGNOFF PASS** with `--release` (30 passed) |
-| `eco1` | top | **SIGNOFF FAIL**: `slack` (-7.8 ps, the same path); `frozen` and `goals` open under `tool:` rows |
+| `eco1` | top | **SIGNOFF OPEN** (28 passed; open: `frozen`, `goals`) |
 | `eco2` | slice | **SIGNOFF PASS** with `--release` (30 passed) |
-| `eco2` | top | killed for memory in the release run; run again on the same build: **not signed off**: `slack` fails (-7.8 ps, the same path); the run was stopped at 04:36, before its drc check ended, and gave no verdict line |
+| `eco2` | top | **SIGNOFF OPEN** (28 passed; open: `frozen`, `goals`) |
 
-Not signed off: the top, in the base and in both revisions. Every miss is
-in `signoff/pending` with its figure.
+Not signed off: the top of each ECO revision, `eco1` and the delivered
+`eco2`. Their open items are in `signoff/pending` (below). Every project
+check passed on every revision. An earlier release run, on `9d564ad`,
+missed the top's setup by 9.9 ps (`runs/release_1_0_9d564ad.rst`); the
+threshold swap after routing closed that path (`runs/top_vt_swap.rst`).
 
 ## Layout of the repository
 
@@ -99,7 +101,7 @@ command `signoff`, which judges every level.
 | --- | --- |
 | `make ci` | the test command: model self-test, bench and mutants, slice flow through global placement, equivalence, early sign-off of both levels, floorplan and scan targets, check benches |
 | `make place`, `make encap` | the slice, or the top, through placement |
-| `make signoff` | the release run: every level from a clean checkout to GDS, the whole sign-off of both levels of the base and of both ECO revisions (and `--release` on each that passes), every project check on each revision, and the hand-off views. Independent steps run side by side, `SIGNOFF_JOBS` (3) at a time; each step logs to `build/release/steps/`, and the summary names every result and sign-off verdict |
+| `make signoff` | the release run: every level from a clean checkout to GDS, the whole sign-off of both levels of the base and of both ECO revisions (with `--release` where a level has no pending row), every project check on each revision, and the hand-off views. Independent steps run side by side, `SIGNOFF_JOBS` (4) at a time, with at most `SIGNOFF_SLOTS` (2) sign-offs at once; each step logs to `build/release/steps/`, and the summary names every result and sign-off verdict |
 | `make handoff` | the hand-off views of the base and the delivered revision at both levels, in `build/handoff` |
 
 `build/` holds every result and is never committed.
@@ -130,31 +132,22 @@ the rest, and each was seen to fail on a bad input.
 
 Each open item stands in `signoff/pending` with its reason. In short:
 
-- **The top is not signed off, in the base or in either ECO revision.** In
-  the release run its clean build misses setup at SS by 9.9 ps on
-  `in3_pkt_valid` into slice 3 (one endpoint). The 355 ps input budget
-  counts from the top's register clock, which this build's tree clocks
-  45 ps later than the build that had passed, while slice 3's clock pin
-  moved 30 ps. That earlier build had kept a global placement made with
-  older slice views, since the top's stages did not list the views among
-  their inputs; they now do (`1b29ffd`), and the top has not been rebuilt
-  and signed off since. `eco1`'s top, the same layout, misses the same path
-  by 7.8 ps, and `eco2`'s, in the run of its sign-off after the release run's was killed for memory, by 7.8 ps too. The revision tops sign off once the
-  base top does.
-- Flat timing misses setup at SS by 4.4 ps (base) and 1.6 ps (`eco1`) on the
-  same ingress path, and passes its other sessions; `eco2`'s read its top's
-  unfinished sign-off folder and failed, and was not run again.
-- The sign-off's `frozen` check cannot judge an ECO revision's top, whose
-  layout is the base top's by design: it stops with "frozen.start is the
-  final layout itself" (tried again with the current sign-off, and with the
-  base top's routed database as start, which it cannot read).
-  `make eco1-top-frozen` and `make eco2-top-frozen` stand in (no cell
-  added, removed, resized or moved, and the DEFs equal) and pass, and both
-  revision tops list the check and the goals that take its figures as
-  `tool:` rows.
+- **The ECO revisions' tops are not signed off.** The sign-off's `frozen`
+  check cannot judge an ECO revision's top, whose layout is the base top's
+  by design: it stops with "frozen.start is the final layout itself"
+  (tried again in the release run with sign-off 1.6d; given the base top's
+  routed database as start, it cannot read it). `make eco1-top-frozen` and
+  `make eco2-top-frozen` stand in (no cell added, removed, resized or
+  moved, and the DEFs equal) and pass, and both revision tops list the
+  check and the goals that take its figures as `tool:` rows. Every other
+  check of both revision tops passes.
 
 Known weaknesses that no check fails on:
 
+- The top's worst setup path, `in3_pkt_valid` into slice 3, keeps 6.1 ps
+  at SS after the threshold swap; its buffers are the fastest the kit has
+  at that size, so more margin there needs a placement that shortens the
+  run down the spine.
 - The SRAMs have typical-only timing views and no layout, so paths through
   them carry a 10% derate, and power and IR drop at both levels are
   estimates.

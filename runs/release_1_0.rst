@@ -159,3 +159,6 @@ second ECO flat timing                   PASS    19 min
 
 ``make signoff`` exits 1 because a step that ends OPEN is not a pass: the
 two revision tops.
+
+After the record was written, ``.ci/run`` passed on a clean clone of
+``118f8ac`` with an empty home folder (``CI PASS``), in about 18 minutes.

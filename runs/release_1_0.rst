@@ -161,4 +161,4 @@ second ECO flat timing                   PASS    19 min
 two revision tops.
 
 After the record was written, ``.ci/run`` passed on a clean clone of
-``118f8ac`` with an empty home folder (``CI PASS``), in about 18 minutes.
+``118f8ac`` with an empty home folder (``CI PASS``), in about 9 minutes.

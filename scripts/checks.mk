@@ -194,3 +194,37 @@ check-flat-bad-spef: $(FLAT_TOP_NETLIST) $(FLAT_SLICE_NETLIST) $(FLAT_TOP_SPEF) 
 	else \
 	    echo "FAIL the check failed the bad parasitics, but on no known path"; echo "CHECK FAIL"; exit 1; \
 	fi
+
+# Timing views by corner
+# Each level's Liberty views are written one corner a session. With several
+# corners loaded the fast view takes the slow corner's delays and hides hold
+# misses at the level above, so every delay arc of each block's views must
+# be faster at TT than at SS, and at FF than at TT. VIEW_SETS lists each set
+# as FOLDER:CELL.
+VIEW_SETS ?= $(SLICE)/views:gtpu_slice $(ENCAP)/views:gtpu_encap \
+    $(foreach revision,$(ECO_REVISIONS),$(ECO_DIR)/$(revision)/views:gtpu_slice $(ECO_DIR)/$(revision)/top/views:gtpu_encap)
+VIEW_DIR := $(OWN_CHECKS)/views
+
+.PHONY: check-views check-views-bad
+check-views:
+	@mkdir -p $(VIEW_DIR)
+	@status=0; for set in $(VIEW_SETS); do \
+	    folder=$${set%%:*}; cell=$${set##*:}; log=$(VIEW_DIR)/$$(echo $$folder | tr / _).log; \
+	    echo "views of $$cell in $$folder"; \
+	    python3 scripts/check_view_corners.py $$folder/$${cell}_ss.lib $$folder/$${cell}_tt.lib \
+	        $$folder/$${cell}_ff.lib > $$log 2>&1 || status=1; \
+	    grep -E "^(FIGURE|FAIL|CHECK)" $$log | head -8; \
+	    grep -qx "CHECK PASS" $$log || status=1; \
+	done; \
+	if [ $$status = 0 ]; then echo "CHECK PASS"; else echo "CHECK FAIL"; exit 1; fi
+
+# The same check given the base slice's SS view in place of its FF view, as a
+# view written with both corners loaded would read, must fail.
+check-views-bad:
+	@mkdir -p $(VIEW_DIR)
+	@if python3 scripts/check_view_corners.py $(SLICE)/views/gtpu_slice_ss.lib $(SLICE)/views/gtpu_slice_tt.lib \
+	    $(SLICE)/views/gtpu_slice_ss.lib > $(VIEW_DIR)/bad.log 2>&1; then \
+	    echo "FAIL the check passed the slow view as the fast one"; echo "CHECK FAIL"; exit 1; fi
+	@if grep -q "^FAIL .*FF" $(VIEW_DIR)/bad.log; then \
+	    echo "CHECK PASS: the slow view as the fast one failed $$(grep -c '^FAIL' $(VIEW_DIR)/bad.log) lines"; \
+	else echo "FAIL the check failed, but on no arc"; echo "CHECK FAIL"; exit 1; fi

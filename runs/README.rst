@@ -287,3 +287,12 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - 0 beyond stock rules
      - 2,723 own
+   * - `release_1_0 <release_1_0.rst>`_
+     - all six levels
+     - release 1.0 repeated on a replaced machine (6a37fa6), clean checkout: same verdicts, figures equal to the last digit
+     - as above
+     - 0
+     - as above
+     - routed
+     - 0 beyond stock rules
+     - as above

@@ -162,3 +162,41 @@ two revision tops.
 
 After the record was written, ``.ci/run`` passed on a clean clone of
 ``118f8ac`` with an empty home folder (``CI PASS``), in about 9 minutes.
+
+Repeat on a replaced machine
+----------------------------
+
+The build machine was replaced, with the same tool versions (``make
+versions``) and sign-off 1.6d installed anew. ``make signoff
+SIGNOFF_FLAGS=--record`` ran again on a clean checkout of ``6a37fa6``,
+whose only changes since ``06594e3`` are documents and records, with an
+empty build folder, from 11:39 to 13:07 UTC, with nothing done by hand.
+
+- Every step ended as above: 36 PASS, and OPEN for the two revision tops.
+  The verdict lines are the same, except that the ``lock`` check now reads
+  "not applicable" in the clean checkout, which lies outside the project
+  folder, where it had passed; ``signoff lock`` in the project folder
+  printed ``LOCK PASS`` (0 of 2 locked files missing or changed).
+- Every figure of the table above came out the same to the last digit
+  (setup +10.7, +6.1, +11.0, +8.2, +10.2 and +8.2 ps; hold +16.0, +10.3,
+  +12.5, +10.3, +12.5 and +10.3 ps; IR drop, power, cell counts, coverage
+  and mutants alike), and ``--record`` left ``runs/signoff.csv`` unchanged.
+  The flow's pinned thread counts make the build repeat exactly.
+- The ``tool:`` rows were tried again: ``signoff run
+  signoff/gtpu_encap_eco1.toml --only frozen,goals`` still stops with
+  "frozen.start is the final layout itself", and with the base top's
+  routed ``.odb`` as start (a scratch copy of the configuration, not
+  committed) it still stops with "incompatible database schema revision
+  0.139 > 0.129". The rows stay open.
+- On this machine the run took 88 minutes, against 200 before: the slice
+  reached GDS in 80 s and the top in 4 minutes; the top's sign-off (63
+  minutes) was the longest step.
+
+After the run, ``make check-views`` (added in ``4996a91``, and a step of
+the release run from that commit on) read the SS, TT and FF Liberty views
+of this run's six sets (slice and top of the base, ``eco1`` and ``eco2``)
+and passed: every delay arc is faster at TT than at SS and at FF than at
+TT (FF/TT at most 0.813 in the slice views and 0.826 in the top's, on
+1,356 and 4,480 arcs), so no view carries another corner's delays.
+``make check-views-bad``, given the slow slice view as the fast one,
+failed as it must. The release run itself has not yet run that step.

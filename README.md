@@ -18,7 +18,9 @@ does too. The tops of the revisions, which are the base top's layout with
 the revision's slice inside, fail no check, but end **SIGNOFF OPEN**: the
 sign-off's `frozen` check cannot judge a top whose layout is unchanged by
 design, and the project's own check stands in for it. See "What is open"
-below, and `signoff/pending`.
+below, and `signoff/pending`. The same run, repeated on a replaced machine
+from a clean checkout of `6a37fa6` (which differs only in documents),
+gave the same verdicts and the same figures to the last digit.
 
 ## Targets and results
 
@@ -127,6 +129,7 @@ the rest, and each was seen to fail on a bad input.
 | Gate-level bench | `make check-gatesim` | the bench's directed and register runs on the top's synthesized and final netlists in the project's simulator |
 | Lookup latency | `make check-latency` | request to context at each slice's ports without contention |
 | Unknown outputs | `make check-xprop` | no control output unknown after reset, with every egress ready low (four-state) |
+| Timing views by corner | `make check-views` | every delay arc of each level's and revision's Liberty views is faster at TT than at SS and at FF than at TT, so that no view was written with another corner's delays; `make check-views-bad` gives it the slow view as the fast one and must see it fail |
 
 ## What is open
 
@@ -135,8 +138,9 @@ Each open item stands in `signoff/pending` with its reason. In short:
 - **The ECO revisions' tops are not signed off.** The sign-off's `frozen`
   check cannot judge an ECO revision's top, whose layout is the base top's
   by design: it stops with "frozen.start is the final layout itself"
-  (tried again in the release run with sign-off 1.6d; given the base top's
-  routed database as start, it cannot read it). `make eco1-top-frozen` and
+  (tried again in the release run with sign-off 1.6d, and again in its
+  repeat on a replaced machine with a newly installed 1.6d; given the base
+  top's routed database as start, it cannot read it). `make eco1-top-frozen` and
   `make eco2-top-frozen` stand in (no cell added, removed, resized or
   moved, and the DEFs equal) and pass, and both revision tops list the
   check and the goals that take its figures as `tool:` rows. Every other

@@ -200,3 +200,6 @@ TT (FF/TT at most 0.813 in the slice views and 0.826 in the top's, on
 1,356 and 4,480 arcs), so no view carries another corner's delays.
 ``make check-views-bad``, given the slow slice view as the fast one,
 failed as it must. The release run itself has not yet run that step.
+
+``.ci/run`` passed on a clean clone of ``b9372ca`` (this record) with an
+empty home folder (``CI PASS``) on the replaced machine.

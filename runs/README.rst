@@ -190,7 +190,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - 2,723 own
    * - `release_1_0_9d564ad <release_1_0_9d564ad.rst>`_
      - ``gtpu_slice``
-     - release 1.0, ``eco1``: whole sign-off with ``--release``, SIGNOFF PASS
+     - first release run, ``eco1``: whole sign-off with ``--release``, SIGNOFF PASS
      - +11.0
      - 0
      - +12.5 (FF)
@@ -199,7 +199,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - 4,926
    * - `release_1_0_9d564ad <release_1_0_9d564ad.rst>`_
      - ``gtpu_encap``
-     - release 1.0, ``eco1``'s top: whole sign-off, SIGNOFF FAIL (slack; frozen and goals open)
+     - first release run, ``eco1``'s top: whole sign-off, SIGNOFF FAIL (slack; frozen and goals open)
      - -7.8
      - -7.8
      - +10.3 (FF)
@@ -208,7 +208,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - 2,723 own
    * - `release_1_0_9d564ad <release_1_0_9d564ad.rst>`_
      - ``gtpu_slice``
-     - release 1.0, ``eco2``: whole sign-off with ``--release``, SIGNOFF PASS
+     - first release run, ``eco2``: whole sign-off with ``--release``, SIGNOFF PASS
      - +10.2
      - 0
      - +12.5 (FF)
@@ -217,7 +217,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - 4,926
    * - `release_1_0_9d564ad <release_1_0_9d564ad.rst>`_
      - ``gtpu_encap``
-     - release 1.0, ``eco2``'s top: whole sign-off (run again on the same build), stopped before its end; slack failed
+     - first release run, ``eco2``'s top: whole sign-off (run again on the same build), stopped before its end; slack failed
      - -7.8
      - -7.8
      - n/f
@@ -235,7 +235,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - 2,723 own
    * - `release_1_0 <release_1_0.rst>`_
      - ``gtpu_slice``
-     - release 1.0 (06594e3), clean checkout: whole sign-off with ``--release``, SIGNOFF PASS
+     - first release run (06594e3), clean checkout: whole sign-off with ``--release``, SIGNOFF PASS
      - +10.7
      - 0
      - +16.0 (FF)
@@ -244,7 +244,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - 4,916
    * - `release_1_0 <release_1_0.rst>`_
      - ``gtpu_encap``
-     - release 1.0 (06594e3), clean checkout: whole sign-off with ``--release``, SIGNOFF PASS
+     - first release run (06594e3), clean checkout: whole sign-off with ``--release``, SIGNOFF PASS
      - +6.1
      - 0
      - +10.3 (FF)
@@ -253,7 +253,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - 2,723 own
    * - `release_1_0 <release_1_0.rst>`_
      - ``gtpu_slice``
-     - release 1.0, ``eco1``: whole sign-off with ``--release``, SIGNOFF PASS
+     - first release run, ``eco1``: whole sign-off with ``--release``, SIGNOFF PASS
      - +11.0
      - 0
      - +12.5 (FF)
@@ -262,7 +262,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - 4,926
    * - `release_1_0 <release_1_0.rst>`_
      - ``gtpu_encap``
-     - release 1.0, ``eco1``'s top: whole sign-off, SIGNOFF OPEN (frozen, goals)
+     - first release run, ``eco1``'s top: whole sign-off, SIGNOFF OPEN (frozen, goals)
      - +8.2
      - 0
      - +10.3 (FF)
@@ -271,7 +271,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - 2,723 own
    * - `release_1_0 <release_1_0.rst>`_
      - ``gtpu_slice``
-     - release 1.0, ``eco2``: whole sign-off with ``--release``, SIGNOFF PASS
+     - first release run, ``eco2``: whole sign-off with ``--release``, SIGNOFF PASS
      - +10.2
      - 0
      - +12.5 (FF)
@@ -280,7 +280,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - 4,926
    * - `release_1_0 <release_1_0.rst>`_
      - ``gtpu_encap``
-     - release 1.0, ``eco2``'s top: whole sign-off, SIGNOFF OPEN (frozen, goals)
+     - first release run, ``eco2``'s top: whole sign-off, SIGNOFF OPEN (frozen, goals)
      - +8.2
      - 0
      - +10.3 (FF)
@@ -289,10 +289,19 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - 2,723 own
    * - `release_1_0 <release_1_0.rst>`_
      - all six levels
-     - release 1.0 repeated on a replaced machine (6a37fa6), clean checkout: same verdicts, figures equal to the last digit
+     - first release run repeated on a replaced machine (6a37fa6), clean checkout: same verdicts, figures equal to the last digit
      - as above
      - 0
      - as above
+     - routed
+     - 0 beyond stock rules
+     - as above
+   * - `release_1_0 <release_1_0.rst>`_
+     - all six levels
+     - release 1.0 (191ed37), clean checkout on a replaced machine, every project check including the timing views by corner: base and revision slices SIGNOFF PASS with ``--release``, revision tops SIGNOFF OPEN (frozen, goals); figures equal to the first release run's to the last digit
+     - +10.7, +6.1, +11.0, +8.2, +10.2, +8.2
+     - 0
+     - +16.0, +10.3, +12.5, +10.3, +12.5, +10.3 (FF)
      - routed
      - 0 beyond stock rules
      - as above

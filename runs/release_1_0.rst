@@ -2,22 +2,26 @@ Release 1.0: both revisions at both levels from a clean checkout
 ================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran once on a clean checkout of
-commit ``06594e3`` with an empty build folder, from 05:31 to 08:51 UTC. It
-built the base's slice and top from RTL to GDS and views (the top with the
-threshold swap of ``top_vt_swap.rst``), applied both late changes
-(``eco1`` on the base's routed slice, ``eco2`` on ``eco1``'s), built each
-revision's top, judged the six levels, ran every project check on the base
-and on each revision, and wrote the hand-off views. Steps ran four at a
-time, with at most two sign-offs at once on seven cores each; the flow's
-stages kept their pinned thread counts (slice 6, top 8, ECO 4). Nothing was
-done by hand during the run. An earlier release run, on ``9d564ad``, is in
-``release_1_0_9d564ad.rst``.
+commit ``191ed37`` with an empty build folder, on 2026-12-22 from 17:37 to
+20:27 UTC, on a build machine replaced since the repeat below, with the
+same tool versions (``make versions``) and sign-off 1.6d installed anew. It built the base's slice and top from RTL to GDS and views (the
+top with the threshold swap of ``top_vt_swap.rst``), applied both late
+changes (``eco1`` on the base's routed slice, ``eco2`` on ``eco1``'s),
+built each revision's top, judged the six levels, ran every project check
+on the base and on each revision (the timing views by corner among them),
+and wrote the hand-off views. Steps ran four at a time, with at most two
+sign-offs at once on seven cores each; the flow's stages kept their pinned
+thread counts (slice 6, top 8, ECO 4). Nothing was done by hand during the
+run. ``191ed37`` differs from ``06594e3``, the commit of the first release
+run, only in documents, records and the project check of the timing views
+by corner (``4996a91``); the design, its flow and its constraints are the
+same, and so are all figures (see "Earlier runs" below).
 
 Each level was judged once. A level with no row in ``signoff/pending`` ran
 the whole sign-off with ``--release``; the two revision tops, whose
 ``frozen`` check and goals stand open under ``tool:`` rows, ran the whole
-sign-off without it and recorded their figures (copied into
-``runs/signoff.csv``).
+sign-off without it and recorded their figures (``--record`` left
+``runs/signoff.csv`` unchanged, as every figure repeated).
 
 Verdicts
 --------
@@ -25,21 +29,26 @@ Verdicts
 =============  ========  ==========================================================
 Revision       Level     Verdict line of the release run
 =============  ========  ==========================================================
-base           slice     ``SIGNOFF PASS gtpu_slice: 29 passed; not applicable:
-                         frozen, antenna, rebuilt, levels, faults`` (``--release``)
-base           top       ``SIGNOFF PASS gtpu_encap: 30 passed; not applicable:
-                         frozen, antenna, rebuilt, faults`` (``--release``)
-``eco1``       slice     ``SIGNOFF PASS gtpu_slice_eco1: 30 passed; not applicable:
-                         antenna, rebuilt, levels, faults`` (``--release``)
-``eco1``       top       ``SIGNOFF OPEN gtpu_encap_eco1 (not signed off): 28 passed;
-                         open: frozen, goals; not applicable: antenna, rebuilt,
-                         faults, record``
-``eco2``       slice     ``SIGNOFF PASS gtpu_slice_eco2: 30 passed; not applicable:
-                         antenna, rebuilt, levels, faults`` (``--release``)
-``eco2``       top       ``SIGNOFF OPEN gtpu_encap_eco2 (not signed off): 28 passed;
-                         open: frozen, goals; not applicable: antenna, rebuilt,
-                         faults, record``
+base           slice     ``SIGNOFF PASS gtpu_slice: 28 passed; not applicable:
+                         lock, frozen, antenna, rebuilt, levels, faults``
+                         (``--release``)
+base           top       ``SIGNOFF PASS gtpu_encap: 29 passed; not applicable:
+                         lock, frozen, antenna, rebuilt, faults`` (``--release``)
+``eco1``       slice     ``SIGNOFF PASS gtpu_slice_eco1: 29 passed; not applicable:
+                         lock, antenna, rebuilt, levels, faults`` (``--release``)
+``eco1``       top       ``SIGNOFF OPEN gtpu_encap_eco1 (not signed off): 27 passed;
+                         open: frozen, goals; not applicable: lock, antenna,
+                         rebuilt, faults, record``
+``eco2``       slice     ``SIGNOFF PASS gtpu_slice_eco2: 29 passed; not applicable:
+                         lock, antenna, rebuilt, levels, faults`` (``--release``)
+``eco2``       top       ``SIGNOFF OPEN gtpu_encap_eco2 (not signed off): 27 passed;
+                         open: frozen, goals; not applicable: lock, antenna,
+                         rebuilt, faults, record``
 =============  ========  ==========================================================
+
+The ``lock`` check reads "not applicable" in a clean checkout, which lies
+outside the project folder and so has no locked limits beside it to compare;
+``signoff lock`` in the project folder prints ``LOCK PASS``.
 
 Five levels pass everything they check; the base's two levels and both
 revision slices are signed off. The revision tops fail nothing: their only
@@ -50,6 +59,12 @@ revision's top is by design the base top's layout, and the goals
 check. ``make eco1-top-frozen`` and ``make eco2-top-frozen`` stand in and
 passed (no cell added, removed, resized or moved; the DEFs are equal). A
 revision top is therefore not signed off: only SIGNOFF PASS is.
+
+After the run, the ``tool:`` rows were tried once more in this build:
+``signoff run signoff/gtpu_encap_eco1.toml --only frozen`` stopped again
+with "frozen.start is the final layout itself", and a scratch copy of the
+configuration (not committed) with the base top's routed ``.odb`` as start
+stopped with "incompatible database schema revision 0.139 > 0.129".
 
 Figures
 -------
@@ -88,6 +103,7 @@ Check                                     base                ``eco1``          
 cells added, moved (slice; 150, 1,000)    (start)             138, 0              2, 0
 cells removed, resized (slice)            (start)             25, 0               0, 0
 equivalence to the (patched) RTL          (sign-off equiv)    EQUIVALENT          EQUIVALENT
+timing views by corner (FF < TT < SS)     pass                pass                pass
 whole bench, every run                    (sign-off bench)    12 of 12 pass       12 of 12 pass
 top unchanged (own check)                 (start)             pass                pass
 scan shift, slice and top                 pass                pass                pass
@@ -103,7 +119,11 @@ flat timing, shift SS setup / FF hold     +75.5 / +10.3 ps    +75.5 / +10.3 ps  
 
 The floorplan and scan targets of both levels (the top's SLVT share
 included), the lookup latency (6 cycles) and the unknown-output check
-passed, and ``make handoff`` wrote the views of the base and of ``eco2`` at
+passed. The timing views by corner read each level's SS, TT and FF
+Liberty views: every delay arc is faster at TT than at SS and at FF than
+at TT (FF/TT at most 0.813 in the slice views and 0.826 in the top's), so
+no view carries another corner's delays, and the slow slice view given as
+the fast one failed the check as it must. ``make handoff`` wrote the views of the base and of ``eco2`` at
 both levels into ``build/handoff``: GDS, LEF, Liberty and SPEF at SS, TT
 and FF, the netlist and the SDC of each mode, with a ``SHA256SUMS`` in each
 folder.
@@ -112,59 +132,74 @@ Steps
 -----
 
 Results in the order the steps ended; a sign-off step's time includes its
-wait for a slot (the second revision's slice waited for the two tops).
+wait for a slot (the base top's sign-off ran beside the revisions' and
+took twice as long as alone).
 
 =======================================  ======  ========
 Step                                     Result  Time
 =======================================  ======  ========
 unknown outputs                          PASS    0 s
 cell models of the gate-level benches    PASS    0 s
-lookup latency                           PASS    0 s
+lookup latency                           PASS    1 s
 slice to GDS and views                   PASS    3 min
-slice targets                            PASS    1 s
-scan shift                               PASS    4 s
-clock spread                             PASS    18 s
-first ECO routing and cells              PASS    1 min
-second ECO routing and cells             PASS    3 min
-first ECO equivalence                    PASS    42 s
-first ECO bench                          PASS    1 min
-top to GDS and views                     PASS    16 min
-second ECO equivalence                   PASS    39 s
-second ECO bench                         PASS    47 s
-second ECO scan shift                    PASS    1 min
-second ECO gate-level bench              PASS    4 min
-top targets                              PASS    2 s
-top scan shift                           PASS    22 s
-top clock spread                         PASS    23 s
-gate-level bench                         PASS    2 min
-first ECO top                            PASS    4 min
-first ECO scan shift                     PASS    1 min
-first ECO clock spread                   PASS    1 min
-first ECO gate-level bench               PASS    3 min
+slice targets                            PASS    0 s
+scan shift                               PASS    6 s
+clock spread                             PASS    26 s
+first ECO routing and cells              PASS    2 min
+second ECO routing and cells             PASS    2 min
+first ECO equivalence                    PASS    25 s
+first ECO bench                          PASS    37 s
+top to GDS and views                     PASS    9 min
+second ECO equivalence                   PASS    15 s
+second ECO bench                         PASS    27 s
+second ECO scan shift                    PASS    27 s
+second ECO gate-level bench              PASS    3 min
+top targets                              PASS    1 s
+top scan shift                           PASS    14 s
+top clock spread                         PASS    22 s
+gate-level bench                         PASS    1 min
+first ECO top                            PASS    2 min
+first ECO scan shift                     PASS    25 s
+first ECO clock spread                   PASS    36 s
+first ECO gate-level bench               PASS    2 min
 second ECO top                           PASS    2 min
-first ECO top unchanged                  PASS    34 s
+slice sign-off                           PASS    24 min
+first ECO top unchanged                  PASS    28 s
 second ECO top unchanged                 PASS    28 s
-second ECO clock spread                  PASS    45 s
-hand-off views                           PASS    24 s
-slice sign-off                           PASS    40 min
-first ECO slice sign-off                 PASS    41 min
-top sign-off                             PASS    62 min
+hand-off views                           PASS    8 s
+second ECO clock spread                  PASS    37 s
+first ECO slice sign-off                 PASS    23 min
+timing views by corner                   PASS    53 s
+second ECO slice sign-off                PASS    40 min
 first ECO top sign-off                   OPEN    61 min
-flat timing                              PASS    19 min
-first ECO flat timing                    PASS    19 min
-second ECO slice sign-off                PASS    116 min
-second ECO top sign-off                  OPEN    56 min
+second ECO top sign-off                  OPEN    65 min
+first ECO flat timing                    PASS    24 min
 second ECO flat timing                   PASS    19 min
+top sign-off                             PASS    123 min
+flat timing                              PASS    20 min
 =======================================  ======  ========
 
 ``make signoff`` exits 1 because a step that ends OPEN is not a pass: the
 two revision tops.
 
-After the record was written, ``.ci/run`` passed on a clean clone of
-``118f8ac`` with an empty home folder (``CI PASS``), in about 9 minutes.
+Earlier runs
+------------
 
-Repeat on a replaced machine
-----------------------------
+The first release run, of ``06594e3`` on 2026-12-22 from 05:31 to 08:51
+UTC, on an earlier build machine, ran the same steps but the timing views
+by corner, which did not exist yet. Its verdicts were the same; the
+``lock`` check passed there, which added one to each count:
+``SIGNOFF PASS gtpu_slice: 29 passed``, ``SIGNOFF PASS gtpu_encap: 30
+passed``, ``SIGNOFF PASS gtpu_slice_eco1`` and ``gtpu_slice_eco2: 30
+passed`` (all with ``--release``), and ``SIGNOFF OPEN`` with 28 passed and
+``frozen`` and ``goals`` open for both revision tops. Every figure of the
+tables above is the same to the last digit. ``.ci/run`` passed on a clean
+clone of its record commit ``118f8ac``. An earlier run still, on
+``9d564ad``, missed the top's setup by 9.9 ps
+(``release_1_0_9d564ad.rst``).
+
+Repeat of 6a37fa6 on a replaced machine
+---------------------------------------
 
 The build machine was replaced, with the same tool versions (``make
 versions``) and sign-off 1.6d installed anew. ``make signoff
@@ -172,12 +207,12 @@ SIGNOFF_FLAGS=--record`` ran again on a clean checkout of ``6a37fa6``,
 whose only changes since ``06594e3`` are documents and records, with an
 empty build folder, from 11:39 to 13:07 UTC, with nothing done by hand.
 
-- Every step ended as above: 36 PASS, and OPEN for the two revision tops.
+- Every step ended as in the run of ``06594e3``: 36 PASS, and OPEN for the two revision tops.
   The verdict lines are the same, except that the ``lock`` check now reads
   "not applicable" in the clean checkout, which lies outside the project
   folder, where it had passed; ``signoff lock`` in the project folder
   printed ``LOCK PASS`` (0 of 2 locked files missing or changed).
-- Every figure of the table above came out the same to the last digit
+- Every figure of the tables above came out the same to the last digit
   (setup +10.7, +6.1, +11.0, +8.2, +10.2 and +8.2 ps; hold +16.0, +10.3,
   +12.5, +10.3, +12.5 and +10.3 ps; IR drop, power, cell counts, coverage
   and mutants alike), and ``--record`` left ``runs/signoff.csv`` unchanged.
@@ -199,7 +234,7 @@ and passed: every delay arc is faster at TT than at SS and at FF than at
 TT (FF/TT at most 0.813 in the slice views and 0.826 in the top's, on
 1,356 and 4,480 arcs), so no view carries another corner's delays.
 ``make check-views-bad``, given the slow slice view as the fast one,
-failed as it must. The release run itself has not yet run that step.
+failed as it must. The release run of ``191ed37`` above ran it as a step.
 
-``.ci/run`` passed on a clean clone of ``b9372ca`` (this record) with an
+``.ci/run`` passed on a clean clone of ``b9372ca`` (that repeat's record) with an
 empty home folder (``CI PASS``) on the replaced machine.

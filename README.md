@@ -11,20 +11,21 @@ and the counters.
 
 ![The routed top level of the release 1.0 build (06594e3, make readme-picture): four slices on the west edge, the spine and the session banks in the foot of the L](doc/images/layout.png)
 
-Release 1.0 is commit `06594e3`, judged by one run of `make signoff` from a
+Release 1.0 is commit `191ed37`, judged by one run of `make signoff` from a
 clean checkout (`runs/release_1_0.rst`). The base signs off at both levels
 with **SIGNOFF PASS** under `--release`, and the slice of each ECO revision
 does too. The tops of the revisions, which are the base top's layout with
 the revision's slice inside, fail no check, but end **SIGNOFF OPEN**: the
 sign-off's `frozen` check cannot judge a top whose layout is unchanged by
 design, and the project's own check stands in for it. See "What is open"
-below, and `signoff/pending`. The same run, repeated on a replaced machine
-from a clean checkout of `6a37fa6` (which differs only in documents),
-gave the same verdicts and the same figures to the last digit.
+below, and `signoff/pending`. The first release run, of `06594e3` (the
+same design and flow, before the check of the timing views by corner was
+added), and its repeat on a replaced machine gave the same verdicts and the
+same figures to the last digit.
 
 ## Targets and results
 
-Every figure comes from the release run of commit `06594e3` on a clean
+Every figure comes from the release run of commit `191ed37` on a clean
 checkout (`runs/release_1_0.rst`). The intermediate revision `eco1` is in
 the release record.
 
@@ -54,22 +55,24 @@ the release record.
 
 ## Release 1.0
 
-Release 1.0 is commit `06594e3`. One run of `make signoff
+Release 1.0 is commit `191ed37`. One run of `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of it, with an empty build
 folder, built the base and both ECO revisions at both levels, judged each
 level, ran every project check on each revision and wrote the hand-off
 views, with nothing done by hand (`runs/release_1_0.rst`). A level with no
 pending row is judged by the whole sign-off with `--release`; the revision
 tops, which have pending `tool:` rows, by the whole sign-off without it.
+The `lock` check reads "not applicable" in a clean checkout outside the
+project folder; `signoff lock` in the project folder passes.
 
 | Revision | Level | Verdict |
 | --- | --- | --- |
-| base | slice | **SIGNOFF PASS** with `--release` (29 passed) |
-| base | top | **SIGNOFF PASS** with `--release` (30 passed) |
-| `eco1` | slice | **SIGNOFF PASS** with `--release` (30 passed) |
-| `eco1` | top | **SIGNOFF OPEN** (28 passed; open: `frozen`, `goals`) |
-| `eco2` | slice | **SIGNOFF PASS** with `--release` (30 passed) |
-| `eco2` | top | **SIGNOFF OPEN** (28 passed; open: `frozen`, `goals`) |
+| base | slice | **SIGNOFF PASS** with `--release` (28 passed) |
+| base | top | **SIGNOFF PASS** with `--release` (29 passed) |
+| `eco1` | slice | **SIGNOFF PASS** with `--release` (29 passed) |
+| `eco1` | top | **SIGNOFF OPEN** (27 passed; open: `frozen`, `goals`) |
+| `eco2` | slice | **SIGNOFF PASS** with `--release` (29 passed) |
+| `eco2` | top | **SIGNOFF OPEN** (27 passed; open: `frozen`, `goals`) |
 
 Not signed off: the top of each ECO revision, `eco1` and the delivered
 `eco2`. Their open items are in `signoff/pending` (below). Every project
@@ -138,9 +141,9 @@ Each open item stands in `signoff/pending` with its reason. In short:
 - **The ECO revisions' tops are not signed off.** The sign-off's `frozen`
   check cannot judge an ECO revision's top, whose layout is the base top's
   by design: it stops with "frozen.start is the final layout itself"
-  (tried again in the release run with sign-off 1.6d, and again in its
-  repeat on a replaced machine with a newly installed 1.6d; given the base
-  top's routed database as start, it cannot read it). `make eco1-top-frozen` and
+  (tried again with sign-off 1.6d in every release run, the last two on
+  replaced machines with the command installed anew; given the base top's
+  routed database as start, it cannot read its newer schema). `make eco1-top-frozen` and
   `make eco2-top-frozen` stand in (no cell added, removed, resized or
   moved, and the DEFs equal) and pass, and both revision tops list the
   check and the goals that take its figures as `tool:` rows. Every other

@@ -182,6 +182,9 @@ flat timing                              PASS    20 min
 ``make signoff`` exits 1 because a step that ends OPEN is not a pass: the
 two revision tops.
 
+After the record was written, ``.ci/run`` passed on a clean clone of
+``d629ca0`` with an empty home folder (``CI PASS``), in 9 minutes.
+
 Earlier runs
 ------------
 

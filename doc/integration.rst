@@ -38,9 +38,16 @@ Scan shift          every data port                       4.5 ns of 10 ns
 The budgets assume a ``BUFx2_ASAP7_75t_R`` driving each input and 5 fF on
 each output. In the SDC a port delay counts from one register near the mean
 of the top's own registers (the sign-off's ``at_mean_arrival`` helper), so
-the SDC of each mode sources that helper from the sign-off installation;
-its effective form, with the reference register resolved, is written by the
-sign-off's timing step for each mode and corner.
+the SDC of each mode, as signed off, sources that helper from the sign-off
+installation. The hand-off therefore also holds each mode's SDC resolved at
+each corner (``LEVEL.MODE.CORNER.sdc``, below), in which every port delay
+names its reference register's clock pin; these load with the netlist
+alone. The register is the one nearest the mean in the hand-off's own
+timing session, over the hand-off SPEF, and the sign-off's session, over
+its own extraction, may pick another one near the mean. In the base top at
+SS the two ``clk`` registers arrive 2.2 ps apart in the hand-off's session
+(a one-off probe on the release build), so a port budget read from the
+resolved SDC can sit that much from the sign-off's.
 
 Clock insertion
 ---------------
@@ -96,7 +103,20 @@ File                                Contents and how it was made
 ``LEVEL_ss.spef``, tt, ff           extracted parasitics (one set of RC rules serves every
                                     corner in this kit)
 ``LEVEL.v``                         the routed netlist without fill and tap cells
-``LEVEL.func.sdc``, ``.shift.sdc``  the constraints of each mode
+``LEVEL.func.sdc``, ``.shift.sdc``  the constraints of each mode, as signed off; they source
+                                    the sign-off's port-budget helper
+``LEVEL.MODE.CORNER.sdc``           each mode's constraints resolved at SS, TT and FF
+                                    (``flow/handoff_sdc.tcl``): read with that corner's
+                                    Liberty, the routed database and the hand-off SPEF, and
+                                    written back with every port delay's reference register
+                                    named. A second session reads the written file alone
+                                    and must find the same worst setup and hold slacks, of
+                                    the whole level, of its input and output paths and of
+                                    each clock, as the first. Each run also reads two bad
+                                    copies of the functional SS file: without its reference
+                                    registers it must give other figures, and sourcing the
+                                    helper it must be refused. Figures and logs are kept in
+                                    ``build/handoff/REVISION/LEVEL.sdc_check``
 ==================================  ===========================================================
 
 A user of the top's Liberty view must give its instance no further derate,

@@ -107,7 +107,7 @@ command `signoff`, which judges every level.
 | `make ci` | the test command: model self-test, bench and mutants, slice flow through global placement, equivalence, early sign-off of both levels, floorplan and scan targets, check benches |
 | `make place`, `make encap` | the slice, or the top, through placement |
 | `make signoff` | the release run: every level from a clean checkout to GDS, the whole sign-off of both levels of the base and of both ECO revisions (with `--release` where a level has no pending row), every project check on each revision, and the hand-off views. Independent steps run side by side, `SIGNOFF_JOBS` (4) at a time, with at most `SIGNOFF_SLOTS` (2) sign-offs at once; each step logs to `build/release/steps/`, and the summary names every result and sign-off verdict |
-| `make handoff` | the hand-off views of the base and the delivered revision at both levels, in `build/handoff` |
+| `make handoff` | the hand-off views of the base and the delivered revision at both levels, in `build/handoff`, with each mode's SDC resolved at each corner and checked against its source |
 
 `build/` holds every result and is never committed.
 
@@ -167,11 +167,15 @@ Known weaknesses that no check fails on:
 - The sign-off's drop analysis feeds each slice's current into its M6
   straps at the slice's centre line, where the slice really draws it along
   their length. The top's M7 grid over the slices is dense enough for both
-  (the specification derives the drop of each), but the figure of 0.35%
-  describes the analysis's feed, not the slice's real spread.
+  (the specification derives the drop of each), but the top's figure of
+  0.45% describes the analysis's feed, not the slice's real spread.
 - The flow reads both releases of the kit's FF SIMPLE_RVT library where the
   sign-off reads one; hold at FF met at sign-off, and the project's checks
   read the sign-off's release.
-- The hand-off SDC sources the sign-off's port-budget helper; its effective
-  form is what the sign-off's timing step writes for each mode and corner.
+- The SDC of each mode as signed off sources the sign-off's port-budget
+  helper. The hand-off adds each mode's SDC resolved at each corner, which
+  loads without it, but its reference register is the one nearest the mean
+  in the hand-off's own timing session; the sign-off's session may pick
+  another (2.2 ps apart at SS in the base top; integration notes, "Clocks
+  and timing budgets").
 - No spare cells are placed; the late changes' gates go into free sites.

@@ -44,10 +44,12 @@ each corner (``LEVEL.MODE.CORNER.sdc``, below), in which every port delay
 names its reference register's clock pin; these load with the netlist
 alone. The register is the one nearest the mean in the hand-off's own
 timing session, over the hand-off SPEF, and the sign-off's session, over
-its own extraction, may pick another one near the mean. In the base top at
-SS the two ``clk`` registers arrive 2.2 ps apart in the hand-off's session
-(a one-off probe on the release build), so a port budget read from the
-resolved SDC can sit that much from the sign-off's.
+its own extraction, may pick another one near the mean. In the release
+build of the base, timed in the hand-off's session, the two ``clk``
+registers of the top arrive at most 2.4 ps apart (SS 2.3, TT 2.2, FF 2.4
+ps, late arrivals), those of ``pclk`` at most 0.5 ps and those of the slice
+at most 1.1 ps (a one-off probe, not a step of the flow), so a port budget
+read from the resolved SDC can sit that much from the sign-off's.
 
 Clock insertion
 ---------------

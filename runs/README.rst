@@ -298,7 +298,16 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - as above
    * - `release_1_0 <release_1_0.rst>`_
      - all six levels
-     - release 1.0 (191ed37), clean checkout on a replaced machine, every project check including the timing views by corner: base and revision slices SIGNOFF PASS with ``--release``, revision tops SIGNOFF OPEN (frozen, goals); figures equal to the first release run's to the last digit
+     - earlier release run of 191ed37, clean checkout on a replaced machine, every project check including the timing views by corner: base and revision slices SIGNOFF PASS with ``--release``, revision tops SIGNOFF OPEN (frozen, goals); figures equal to the first release run's to the last digit
+     - +10.7, +6.1, +11.0, +8.2, +10.2, +8.2
+     - 0
+     - +16.0, +10.3, +12.5, +10.3, +12.5, +10.3 (FF)
+     - routed
+     - 0 beyond stock rules
+     - as above
+   * - `release_1_0 <release_1_0.rst>`_
+     - all six levels
+     - release 1.0 (361a503), clean checkout, every project check including the timing views by corner and the hand-off's SDC resolved at each corner: base and revision slices SIGNOFF PASS with ``--release``, revision tops SIGNOFF OPEN (frozen, goals); figures equal to the earlier runs' to the last digit
      - +10.7, +6.1, +11.0, +8.2, +10.2, +8.2
      - 0
      - +16.0, +10.3, +12.5, +10.3, +12.5, +10.3 (FF)

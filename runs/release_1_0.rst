@@ -2,20 +2,23 @@ Release 1.0: both revisions at both levels from a clean checkout
 ================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran once on a clean checkout of
-commit ``191ed37`` with an empty build folder, on 2026-12-22 from 17:37 to
-20:27 UTC, on a build machine replaced since the repeat below, with the
-same tool versions (``make versions``) and sign-off 1.6d installed anew. It built the base's slice and top from RTL to GDS and views (the
-top with the threshold swap of ``top_vt_swap.rst``), applied both late
+commit ``361a503`` with an empty build folder, from 2026-12-22 21:13 to
+2026-12-23 00:16 UTC, on the build machine of the run of ``191ed37``
+(below), with the same tool versions (``make versions``: synthesis 0.19.0,
+router 0.25.0, simulator 2026-12-14, equivalence checker 0.14.0) and
+sign-off 1.6d. It built the base's slice and top from RTL to GDS and views
+(the top with the threshold swap of ``top_vt_swap.rst``), applied both late
 changes (``eco1`` on the base's routed slice, ``eco2`` on ``eco1``'s),
 built each revision's top, judged the six levels, ran every project check
 on the base and on each revision (the timing views by corner among them),
 and wrote the hand-off views. Steps ran four at a time, with at most two
 sign-offs at once on seven cores each; the flow's stages kept their pinned
 thread counts (slice 6, top 8, ECO 4). Nothing was done by hand during the
-run. ``191ed37`` differs from ``06594e3``, the commit of the first release
-run, only in documents, records and the project check of the timing views
-by corner (``4996a91``); the design, its flow and its constraints are the
-same, and so are all figures (see "Earlier runs" below).
+run. ``361a503`` differs from ``191ed37`` in documents and records and in
+the hand-off alone, which now also writes each mode's SDC resolved at each
+corner and checks it (``flow/handoff_sdc.tcl``); the design, its flow, its
+constraints and the sign-off configuration are the same, and so is every
+figure below (see "Earlier runs").
 
 Each level was judged once. A level with no row in ``signoff/pending`` ran
 the whole sign-off with ``--release``; the two revision tops, whose
@@ -50,8 +53,8 @@ The ``lock`` check reads "not applicable" in a clean checkout, which lies
 outside the project folder and so has no locked limits beside it to compare;
 ``signoff lock`` in the project folder prints ``LOCK PASS``.
 
-Five levels pass everything they check; the base's two levels and both
-revision slices are signed off. The revision tops fail nothing: their only
+Four levels pass every check and are signed off: the base's two levels
+and both revision slices. The revision tops fail nothing: their only
 open items are the ``frozen`` check, which stops with "frozen.start is the
 final layout itself" (sign-off 1.6d, tried again in this run) since a
 revision's top is by design the base top's layout, and the goals
@@ -61,10 +64,11 @@ passed (no cell added, removed, resized or moved; the DEFs are equal). A
 revision top is therefore not signed off: only SIGNOFF PASS is.
 
 After the run, the ``tool:`` rows were tried once more in this build:
-``signoff run signoff/gtpu_encap_eco1.toml --only frozen`` stopped again
-with "frozen.start is the final layout itself", and a scratch copy of the
+``signoff run signoff/gtpu_encap_eco1.toml --only frozen,goals`` with an
+output folder of its own stopped again with "frozen.start is the final
+layout itself". In the build of ``191ed37`` a scratch copy of the
 configuration (not committed) with the base top's routed ``.odb`` as start
-stopped with "incompatible database schema revision 0.139 > 0.129".
+had stopped with "incompatible database schema revision 0.139 > 0.129".
 
 Figures
 -------
@@ -123,70 +127,86 @@ passed. The timing views by corner read each level's SS, TT and FF
 Liberty views: every delay arc is faster at TT than at SS and at FF than
 at TT (FF/TT at most 0.813 in the slice views and 0.826 in the top's), so
 no view carries another corner's delays, and the slow slice view given as
-the fast one failed the check as it must. ``make handoff`` wrote the views of the base and of ``eco2`` at
-both levels into ``build/handoff``: GDS, LEF, Liberty and SPEF at SS, TT
-and FF, the netlist and the SDC of each mode, with a ``SHA256SUMS`` in each
-folder.
+the fast one failed the check as it must.
+
+``make handoff`` wrote the views of the base and of ``eco2`` at both levels
+into ``build/handoff``: GDS, LEF, Liberty and SPEF at SS, TT and FF, the
+netlist, the SDC of each mode, and each mode's SDC resolved at SS, TT and
+FF, with a ``SHA256SUMS`` of 17 files in each folder. For each of the 24
+resolved files a second session read the file alone and found the same
+worst setup and hold slacks as the session that read the mode's own SDC
+(whole level, input paths, output paths and each clock; the files compare
+equal byte for byte). In each of the four folders the functional SS file
+without its reference registers gave other figures, and a copy that
+sources the sign-off's helper was refused, as they must be.
 
 Steps
 -----
 
 Results in the order the steps ended; a sign-off step's time includes its
-wait for a slot (the base top's sign-off ran beside the revisions' and
-took twice as long as alone).
+wait for a slot (the first ECO top's sign-off started at 21:44, had a slot
+from 22:53 and ran 68 minutes).
 
 =======================================  ======  ========
 Step                                     Result  Time
 =======================================  ======  ========
 unknown outputs                          PASS    0 s
-cell models of the gate-level benches    PASS    0 s
+cell models of the gate-level benches    PASS    1 s
 lookup latency                           PASS    1 s
 slice to GDS and views                   PASS    3 min
 slice targets                            PASS    0 s
-scan shift                               PASS    6 s
-clock spread                             PASS    26 s
-first ECO routing and cells              PASS    2 min
-second ECO routing and cells             PASS    2 min
-first ECO equivalence                    PASS    25 s
+scan shift                               PASS    4 s
+clock spread                             PASS    22 s
+first ECO routing and cells              PASS    1 min
+second ECO routing and cells             PASS    1 min
+first ECO equivalence                    PASS    23 s
 first ECO bench                          PASS    37 s
-top to GDS and views                     PASS    9 min
-second ECO equivalence                   PASS    15 s
-second ECO bench                         PASS    27 s
-second ECO scan shift                    PASS    27 s
-second ECO gate-level bench              PASS    3 min
-top targets                              PASS    1 s
-top scan shift                           PASS    14 s
-top clock spread                         PASS    22 s
-gate-level bench                         PASS    1 min
+top to GDS and views                     PASS    8 min
+second ECO equivalence                   PASS    14 s
+second ECO bench                         PASS    24 s
+second ECO scan shift                    PASS    29 s
+second ECO gate-level bench              PASS    4 min
+top targets                              PASS    0 s
+top scan shift                           PASS    18 s
+top clock spread                         PASS    23 s
+gate-level bench                         PASS    2 min
 first ECO top                            PASS    2 min
-first ECO scan shift                     PASS    25 s
-first ECO clock spread                   PASS    36 s
-first ECO gate-level bench               PASS    2 min
-second ECO top                           PASS    2 min
-slice sign-off                           PASS    24 min
-first ECO top unchanged                  PASS    28 s
-second ECO top unchanged                 PASS    28 s
-hand-off views                           PASS    8 s
-second ECO clock spread                  PASS    37 s
-first ECO slice sign-off                 PASS    23 min
-timing views by corner                   PASS    53 s
-second ECO slice sign-off                PASS    40 min
-first ECO top sign-off                   OPEN    61 min
-second ECO top sign-off                  OPEN    65 min
-first ECO flat timing                    PASS    24 min
-second ECO flat timing                   PASS    19 min
-top sign-off                             PASS    123 min
-flat timing                              PASS    20 min
+first ECO scan shift                     PASS    23 s
+first ECO clock spread                   PASS    39 s
+first ECO gate-level bench               PASS    3 min
+second ECO top                           PASS    3 min
+slice sign-off                           PASS    25 min
+first ECO top unchanged                  PASS    33 s
+second ECO top unchanged                 PASS    32 s
+second ECO clock spread                  PASS    55 s
+first ECO slice sign-off                 PASS    27 min
+timing views by corner                   PASS    1 min
+hand-off views                           PASS    3 min
+second ECO slice sign-off                PASS    46 min
+top sign-off                             PASS    69 min
+second ECO top sign-off                  OPEN    73 min
+flat timing                              PASS    26 min
+second ECO flat timing                   PASS    23 min
+first ECO top sign-off                   OPEN    136 min
+first ECO flat timing                    PASS    16 min
 =======================================  ======  ========
 
 ``make signoff`` exits 1 because a step that ends OPEN is not a pass: the
 two revision tops.
 
-After the record was written, ``.ci/run`` passed on a clean clone of
-``d629ca0`` with an empty home folder (``CI PASS``), in 9 minutes.
-
 Earlier runs
 ------------
+
+The run of ``191ed37`` on 2026-12-22 from 17:37 to 20:27 UTC, on this
+build machine just after it was replaced (sign-off 1.6d installed anew),
+ran the same 39 steps with the hand-off's SDC of each mode alone. Its
+verdict lines were the same as above, word for word, and every figure of
+the tables above and of its project checks was the same to the last digit
+(the sign-off's ``report.json`` of each of the six levels differs from this
+run's only in the simulator's run time). ``.ci/run`` passed on a clean clone
+of ``d629ca0``, its record, with an empty home folder (``CI PASS``), in 9
+minutes.
+
 
 The first release run, of ``06594e3`` on 2026-12-22 from 05:31 to 08:51
 UTC, on an earlier build machine, ran the same steps but the timing views
@@ -237,7 +257,8 @@ and passed: every delay arc is faster at TT than at SS and at FF than at
 TT (FF/TT at most 0.813 in the slice views and 0.826 in the top's, on
 1,356 and 4,480 arcs), so no view carries another corner's delays.
 ``make check-views-bad``, given the slow slice view as the fast one,
-failed as it must. The release run of ``191ed37`` above ran it as a step.
+failed as it must. The release runs of ``191ed37`` and ``361a503`` ran it
+as a step.
 
 ``.ci/run`` passed on a clean clone of ``b9372ca`` (that repeat's record) with an
 empty home folder (``CI PASS``) on the replaced machine.

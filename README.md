@@ -11,21 +11,22 @@ and the counters.
 
 ![The routed top level of the release 1.0 build (06594e3, make readme-picture): four slices on the west edge, the spine and the session banks in the foot of the L](doc/images/layout.png)
 
-Release 1.0 is commit `191ed37`, judged by one run of `make signoff` from a
+Release 1.0 is commit `361a503`, judged by one run of `make signoff` from a
 clean checkout (`runs/release_1_0.rst`). The base signs off at both levels
 with **SIGNOFF PASS** under `--release`, and the slice of each ECO revision
 does too. The tops of the revisions, which are the base top's layout with
 the revision's slice inside, fail no check, but end **SIGNOFF OPEN**: the
 sign-off's `frozen` check cannot judge a top whose layout is unchanged by
 design, and the project's own check stands in for it. See "What is open"
-below, and `signoff/pending`. The first release run, of `06594e3` (the
+below, and `signoff/pending`. The earlier release runs, of `06594e3` (the
 same design and flow, before the check of the timing views by corner was
-added), and its repeat on a replaced machine gave the same verdicts and the
-same figures to the last digit.
+added), its repeat on a replaced machine, and of `191ed37` (before the
+hand-off's SDC was also written resolved at each corner), gave the same
+verdicts and the same figures to the last digit.
 
 ## Targets and results
 
-Every figure comes from the release run of commit `191ed37` on a clean
+Every figure comes from the release run of commit `361a503` on a clean
 checkout (`runs/release_1_0.rst`). The intermediate revision `eco1` is in
 the release record.
 
@@ -55,7 +56,7 @@ the release record.
 
 ## Release 1.0
 
-Release 1.0 is commit `191ed37`. One run of `make signoff
+Release 1.0 is commit `361a503`. One run of `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of it, with an empty build
 folder, built the base and both ECO revisions at both levels, judged each
 level, ran every project check on each revision and wrote the hand-off
@@ -176,6 +177,6 @@ Known weaknesses that no check fails on:
   helper. The hand-off adds each mode's SDC resolved at each corner, which
   loads without it, but its reference register is the one nearest the mean
   in the hand-off's own timing session; the sign-off's session may pick
-  another (2.2 ps apart at SS in the base top; integration notes, "Clocks
-  and timing budgets").
+  another (at most 2.4 ps apart in the base top's clock arrivals; integration
+  notes, "Clocks and timing budgets").
 - No spare cells are placed; the late changes' gates go into free sites.

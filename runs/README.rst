@@ -314,3 +314,12 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - 0 beyond stock rules
      - as above
+   * - `release_1_0 <release_1_0.rst>`_
+     - all six levels
+     - release 1.0 (361a503) repeated on a replaced machine, clean checkout: same verdicts, figures equal to the last digit; the tool rows tried again
+     - as above
+     - 0
+     - as above
+     - routed
+     - 0 beyond stock rules
+     - as above

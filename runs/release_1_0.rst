@@ -262,3 +262,41 @@ as a step.
 
 ``.ci/run`` passed on a clean clone of ``b9372ca`` (that repeat's record) with an
 empty home folder (``CI PASS``) on the replaced machine.
+
+Repeat of 361a503 on a replaced machine
+---------------------------------------
+
+The build machine was replaced again, with the same tool versions (``make
+versions``: synthesis 0.19.0, router 0.25.0, simulator 2026-12-14,
+equivalence checker 0.14.0) and sign-off 1.6d installed anew. ``make
+signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of ``361a503``
+with an empty build folder, on 2026-12-23 from 00:26 to 01:55 UTC, with
+nothing done by hand.
+
+- The 39 steps ended as above: 37 PASS, and OPEN for the two revision
+  tops. The six verdict lines are the same as above, word for word.
+- Every figure of the tables above came out the same to the last digit
+  (from each level's ``report.json``: setup +10.7, +6.1, +11.0, +8.2,
+  +10.2 and +8.2 ps at SS; hold +16.0, +10.3, +12.5, +10.3, +12.5 and
+  +10.3 ps at FF; IR drop 0.56% and 0.45%; power, placed cells, coverage
+  and mutants alike), and ``--record`` left ``runs/signoff.csv``
+  unchanged.
+- The hand-off views were written as above: 17 files in each of the four
+  folders, each ``SHA256SUMS`` checked, and the step passed with the
+  resolved SDC's checks and the two bad copies in it.
+- The ``tool:`` rows were tried again in this build. ``signoff run
+  signoff/gtpu_encap_eco1.toml --only frozen,goals`` and the same for
+  ``eco2``, each with an output folder of its own, stopped with
+  "frozen.start is the final layout itself"; a scratch copy of the first
+  revision top's configuration (not committed) with the base top's routed
+  ``.odb`` as start stopped with "incompatible database schema revision
+  0.139 > 0.129". The rows stay open.
+- The run took 89 minutes, against 183 for the release run above: the
+  slice reached GDS and views in 107 s and the top in 5 minutes, and the
+  first revision top's sign-off (62 minutes, started at 00:42) was the
+  longest step. ``signoff lock`` in the project folder printed ``LOCK
+  PASS``.
+
+``.ci/run`` passed on a clean clone of ``8ec46e9``, the release run's
+record, with an empty home folder (``CI PASS``) on this machine, in 9
+minutes.

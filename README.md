@@ -22,7 +22,8 @@ below, and `signoff/pending`. The earlier release runs, of `06594e3` (the
 same design and flow, before the check of the timing views by corner was
 added), its repeat on a replaced machine, and of `191ed37` (before the
 hand-off's SDC was also written resolved at each corner), gave the same
-verdicts and the same figures to the last digit.
+verdicts and the same figures to the last digit, and so did a repeat of
+`361a503` on a replaced machine.
 
 ## Targets and results
 
@@ -142,8 +143,8 @@ Each open item stands in `signoff/pending` with its reason. In short:
 - **The ECO revisions' tops are not signed off.** The sign-off's `frozen`
   check cannot judge an ECO revision's top, whose layout is the base top's
   by design: it stops with "frozen.start is the final layout itself"
-  (tried again with sign-off 1.6d in every release run, the last two on
-  replaced machines with the command installed anew; given the base top's
+  (tried again with sign-off 1.6d in every release run and repeat, on four
+  build machines with the command installed anew on each; given the base top's
   routed database as start, it cannot read its newer schema). `make eco1-top-frozen` and
   `make eco2-top-frozen` stand in (no cell added, removed, resized or
   moved, and the DEFs equal) and pass, and both revision tops list the

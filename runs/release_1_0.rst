@@ -300,3 +300,39 @@ nothing done by hand.
 ``.ci/run`` passed on a clean clone of ``8ec46e9``, the release run's
 record, with an empty home folder (``CI PASS``) on this machine, in 9
 minutes.
+
+Tool rows and timing views, read again after the repeat
+-------------------------------------------------------
+
+On 2026-12-23 at 02:30 UTC, on the same machine and in the build of the
+repeat of ``361a503`` above, with sign-off 1.6d:
+
+- ``signoff run signoff/gtpu_encap_eco1.toml --only frozen,goals`` and the
+  same for ``eco2``, each with an output folder of its own, stopped again
+  with "frozen.start is the final layout itself". The goals check also
+  found no figure for the bench and die-area goals, whose checks
+  ``--only`` left out; in the whole runs above they pass. The rows stay
+  open.
+- The sign-off's guide to closing now says that a partition's timing view
+  must be written in a session of its own for each corner, because with
+  several corners loaded the fast view takes the slow delays and hides
+  hold misses at the top. Every view of this project is written so
+  (``flow/views.tcl`` and ``flow/encap/views.tcl``, one call a corner).
+  The views of that build were read to confirm it: the smallest
+  clock-to-output of a rising clock edge over all output arcs (the first
+  table entry) is, at SS, TT and FF:
+
+  ======================  ========  ========  ========
+  View                    SS (ps)   TT (ps)   FF (ps)
+  ======================  ========  ========  ========
+  base slice              359.81    260.61    204.18
+  ``eco1`` slice          360.45    261.09    204.57
+  ``eco2`` slice          360.45    261.09    204.57
+  base top                387.79    271.21    205.77
+  ``eco1`` and ``eco2``   387.79    271.21    205.77
+  top
+  ======================  ========  ========  ========
+
+  Each fast view carries the fast corner's delays. The revision tops'
+  figures equal the base top's, since the top's own registers drive
+  those arcs and nothing of the top changed.

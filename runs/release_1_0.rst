@@ -336,3 +336,6 @@ repeat of ``361a503`` above, with sign-off 1.6d:
   Each fast view carries the fast corner's delays. The revision tops'
   figures equal the base top's, since the top's own registers drive
   those arcs and nothing of the top changed.
+
+``.ci/run`` passed on a clean clone of ``3eb60a2``, which added this
+section, with an empty home folder (``CI PASS``) on the same machine.

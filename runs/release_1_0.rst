@@ -339,3 +339,11 @@ repeat of ``361a503`` above, with sign-off 1.6d:
 
 ``.ci/run`` passed on a clean clone of ``3eb60a2``, which added this
 section, with an empty home folder (``CI PASS``) on the same machine.
+
+On 2026-12-23 at 02:55 UTC, on the same machine, build and sign-off
+1.6d, the ``tool:`` rows were tried once more: ``signoff run
+signoff/gtpu_encap_eco1.toml --only frozen,goals`` and the same for
+``eco2`` stopped with "frozen.start is the final layout itself", and the
+scratch copy of the first revision top's configuration (not committed)
+with the base top's routed ``.odb`` as start stopped with "incompatible
+database schema revision 0.139 > 0.129". The rows stay open.

@@ -347,3 +347,10 @@ signoff/gtpu_encap_eco1.toml --only frozen,goals`` and the same for
 scratch copy of the first revision top's configuration (not committed)
 with the base top's routed ``.odb`` as start stopped with "incompatible
 database schema revision 0.139 > 0.129". The rows stay open.
+
+On 2026-12-23 at 03:09 UTC, on the same machine, build and sign-off
+1.6d (the installed command unchanged since the 02:55 UTC retry), the
+same three runs were made again with the same stops: "frozen.start is
+the final layout itself" for both revision tops, and "incompatible
+database schema revision 0.139 > 0.129" for the ``.odb`` start. The rows
+stay open.

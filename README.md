@@ -144,8 +144,8 @@ Each open item stands in `signoff/pending` with its reason. In short:
   check cannot judge an ECO revision's top, whose layout is the base top's
   by design: it stops with "frozen.start is the final layout itself"
   (tried again with sign-off 1.6d in every release run and repeat, on four
-  build machines with the command installed anew on each, and twice more
-  on the build of the last repeat; given the base top's
+  build machines with the command installed anew on each, and three times
+  more on the build of the last repeat; given the base top's
   routed database as start, it cannot read its newer schema). `make eco1-top-frozen` and
   `make eco2-top-frozen` stand in (no cell added, removed, resized or
   moved, and the DEFs equal) and pass, and both revision tops list the

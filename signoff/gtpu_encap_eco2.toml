@@ -32,20 +32,13 @@ gds = "build/eco/eco2/6_final.gds"
 lib = { slow = "build/eco/eco2/views/gtpu_slice_ss.lib", typical = "build/eco/eco2/views/gtpu_slice_tt.lib", fast = "build/eco/eco2/views/gtpu_slice_ff.lib" }
 report = "build/signoff/gtpu_slice_eco2/report.json"
 
-# Nothing of the top is placed or routed again: it starts from the first
-# ECO's top, which is the base top's routed database, and its DEF is a copy of
-# that one. The frozen check refuses such a start as the final layout itself.
-[frozen]
-start = "build/eco/eco1/top/6_final.def"
-keep = ["netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
+# No [frozen] table and no cells_added or cells_moved goal at this level.
+# The revision's change is made once, in the partition, and its frozen check
+# and targets stand in signoff/gtpu_slice_eco2.toml, whose keep list (logic,
+# pins, outline, clock tree, placement) holds the slice's abstract as the top
+# sees it. Nothing of the top is placed or routed again: its DEF is the base
+# top's, so there is no change at this level to compare, and
+# make eco2-top-frozen records that the two DEFs are equal.
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -307,7 +307,7 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - as above
    * - `release_1_0 <release_1_0.rst>`_
      - all six levels
-     - release 1.0 (361a503), clean checkout, every project check including the timing views by corner and the hand-off's SDC resolved at each corner: base and revision slices SIGNOFF PASS with ``--release``, revision tops SIGNOFF OPEN (frozen, goals); figures equal to the earlier runs' to the last digit
+     - earlier release run of 361a503, clean checkout, every project check including the timing views by corner and the hand-off's SDC resolved at each corner: base and revision slices SIGNOFF PASS with ``--release``, revision tops SIGNOFF OPEN (frozen, goals); figures equal to the earlier runs' to the last digit
      - +10.7, +6.1, +11.0, +8.2, +10.2, +8.2
      - 0
      - +16.0, +10.3, +12.5, +10.3, +12.5, +10.3 (FF)
@@ -316,10 +316,28 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - as above
    * - `release_1_0 <release_1_0.rst>`_
      - all six levels
-     - release 1.0 (361a503) repeated on a replaced machine, clean checkout: same verdicts, figures equal to the last digit; the tool rows tried again
+     - earlier release run of 361a503 repeated on a replaced machine, clean checkout: same verdicts, figures equal to the last digit
      - as above
      - 0
      - as above
+     - routed
+     - 0 beyond stock rules
+     - as above
+   * - `eco_revisions <eco_revisions.rst>`_
+     - ``gtpu_encap``
+     - both revision tops without a frozen table (1a66240), on the build of the repeat of 361a503: whole sign-off with ``--record``, then with ``--release``, SIGNOFF PASS
+     - +8.2, +8.2
+     - 0
+     - +10.3, +10.3 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 2,723 own
+   * - `release_1_0 <release_1_0.rst>`_
+     - all six levels
+     - release 1.0 (1a66240), clean checkout, every project check and the hand-off views: all six levels SIGNOFF PASS with ``--release``; figures equal to the earlier runs' to the last digit
+     - +10.7, +6.1, +11.0, +8.2, +10.2, +8.2
+     - 0
+     - +16.0, +10.3, +12.5, +10.3, +12.5, +10.3 (FF)
      - routed
      - 0 beyond stock rules
      - as above

@@ -299,9 +299,29 @@ Each revision top passed 28 checks and failed none; ``frozen`` and the
 goals that take its figures stay open under their ``tool:`` rows, so the
 revision tops are not signed off.
 
+Release 1.0, revision tops without a frozen table
+--------------------------------------------------
+
+From ``1a66240`` the revision tops' configurations have no ``[frozen]``
+table and no ``cells_added`` or ``cells_moved`` goal: each change is made
+once, in the partition, and its frozen check and targets stand in the
+revision slice's configuration, whose keep list (logic, pins, outline,
+clock tree, placement) holds the slice's abstract as the top sees it. A
+revision's top has no change of its own to compare, and ``make
+ecoN-top-frozen`` records that its DEF is the base top's. The four
+``tool:`` rows that had kept the tops open were removed.
+
+On the build of the repeat of ``361a503`` (``runs/release_1_0.rst``), with
+the configuration of ``1a66240`` and each slice's report of that build in
+place, each revision top's whole sign-off with ``--record`` ended
+``SIGNOFF PASS`` with 28 checks passed (``frozen`` not applicable: "the
+configuration freezes nothing"; ``goals`` 2 of 2), and then with
+``--release`` ``SIGNOFF PASS`` with 29 passed. ``runs/signoff.csv`` was
+unchanged. Top setup at SS +8.2 ps on both, hold at FF +10.3 ps. The
+release run of ``1a66240`` then judged every level again from a clean
+checkout (``runs/release_1_0.rst``).
+
 What is open
 ------------
 
-* The revision tops end SIGNOFF OPEN on the sign-off's ``frozen`` check
-  and goals, which cannot judge an unchanged top (``signoff/pending``);
-  ``make ecoN-top-frozen`` stands in and passes.
+Nothing: both revision tops sign off with ``--release``.

@@ -2,73 +2,65 @@ Release 1.0: both revisions at both levels from a clean checkout
 ================================================================
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran once on a clean checkout of
-commit ``361a503`` with an empty build folder, from 2026-12-22 21:13 to
-2026-12-23 00:16 UTC, on the build machine of the run of ``191ed37``
-(below), with the same tool versions (``make versions``: synthesis 0.19.0,
-router 0.25.0, simulator 2026-12-14, equivalence checker 0.14.0) and
-sign-off 1.6d. It built the base's slice and top from RTL to GDS and views
-(the top with the threshold swap of ``top_vt_swap.rst``), applied both late
-changes (``eco1`` on the base's routed slice, ``eco2`` on ``eco1``'s),
-built each revision's top, judged the six levels, ran every project check
-on the base and on each revision (the timing views by corner among them),
-and wrote the hand-off views. Steps ran four at a time, with at most two
-sign-offs at once on seven cores each; the flow's stages kept their pinned
-thread counts (slice 6, top 8, ECO 4). Nothing was done by hand during the
-run. ``361a503`` differs from ``191ed37`` in documents and records and in
-the hand-off alone, which now also writes each mode's SDC resolved at each
-corner and checks it (``flow/handoff_sdc.tcl``); the design, its flow, its
-constraints and the sign-off configuration are the same, and so is every
-figure below (see "Earlier runs").
+commit ``1a66240`` with an empty build folder, on 2026-12-23 from 04:55 to
+06:49 UTC, with the same tool versions as the earlier release runs
+(``make versions``: synthesis 0.19.0, router 0.25.0, simulator 2026-12-14,
+equivalence checker 0.14.0) and sign-off 1.6d. It built the base's slice
+and top from RTL to GDS and views (the top with the threshold swap of
+``top_vt_swap.rst``), applied both late changes (``eco1`` on the base's
+routed slice, ``eco2`` on ``eco1``'s), built each revision's top, judged
+the six levels, ran every project check on the base and on each revision
+(the timing views by corner among them), and wrote the hand-off views.
+Steps ran four at a time, with at most two sign-offs at once on seven cores
+each; the flow's stages kept their pinned thread counts (slice 6, top 8,
+ECO 4). Nothing was done by hand during the run.
 
-Each level was judged once. A level with no row in ``signoff/pending`` ran
-the whole sign-off with ``--release``; the two revision tops, whose
-``frozen`` check and goals stand open under ``tool:`` rows, ran the whole
-sign-off without it and recorded their figures (``--record`` left
-``runs/signoff.csv`` unchanged, as every figure repeated).
+``1a66240`` differs from ``361a503``, the earlier release commit, in the
+sign-off configuration of the two revision tops and in ``signoff/pending``
+alone: a revision's top is the base top's layout by design, so its
+configuration has no ``[frozen]`` table and no ``cells_added`` or
+``cells_moved`` goal, and the frozen check and targets of each late change
+stand in the revision slice's configuration, whose keep list (logic, pins,
+outline, clock tree, placement) holds the slice's abstract as the top sees
+it. ``make eco1-top-frozen`` and ``make eco2-top-frozen`` record that each
+revision top's DEF is the base top's. ``signoff/pending`` is empty, so
+every level ran the whole sign-off with ``--release``.
+
+Before the run, on the build of the repeat of ``361a503`` (below) with the
+configuration of ``1a66240`` and each revision slice's report of that build
+in place, each revision top's whole sign-off with ``--record`` ended
+``SIGNOFF PASS`` with 28 checks passed (``frozen`` not applicable, "the
+configuration freezes nothing"; ``record`` not applicable, "17 figures
+were written to runs/signoff.csv, not compared"), and the same
+configuration with ``--release`` ended ``SIGNOFF PASS`` with 29 passed.
+``--record`` left ``runs/signoff.csv`` unchanged.
 
 Verdicts
 --------
 
 =============  ========  ==========================================================
-Revision       Level     Verdict line of the release run
+Revision       Level     Verdict line of the release run (all with ``--release``)
 =============  ========  ==========================================================
 base           slice     ``SIGNOFF PASS gtpu_slice: 28 passed; not applicable:
                          lock, frozen, antenna, rebuilt, levels, faults``
-                         (``--release``)
 base           top       ``SIGNOFF PASS gtpu_encap: 29 passed; not applicable:
-                         lock, frozen, antenna, rebuilt, faults`` (``--release``)
+                         lock, frozen, antenna, rebuilt, faults``
 ``eco1``       slice     ``SIGNOFF PASS gtpu_slice_eco1: 29 passed; not applicable:
-                         lock, antenna, rebuilt, levels, faults`` (``--release``)
-``eco1``       top       ``SIGNOFF OPEN gtpu_encap_eco1 (not signed off): 27 passed;
-                         open: frozen, goals; not applicable: lock, antenna,
-                         rebuilt, faults, record``
+                         lock, antenna, rebuilt, levels, faults``
+``eco1``       top       ``SIGNOFF PASS gtpu_encap_eco1: 29 passed; not applicable:
+                         lock, frozen, antenna, rebuilt, faults``
 ``eco2``       slice     ``SIGNOFF PASS gtpu_slice_eco2: 29 passed; not applicable:
-                         lock, antenna, rebuilt, levels, faults`` (``--release``)
-``eco2``       top       ``SIGNOFF OPEN gtpu_encap_eco2 (not signed off): 27 passed;
-                         open: frozen, goals; not applicable: lock, antenna,
-                         rebuilt, faults, record``
+                         lock, antenna, rebuilt, levels, faults``
+``eco2``       top       ``SIGNOFF PASS gtpu_encap_eco2: 29 passed; not applicable:
+                         lock, frozen, antenna, rebuilt, faults``
 =============  ========  ==========================================================
 
-The ``lock`` check reads "not applicable" in a clean checkout, which lies
-outside the project folder and so has no locked limits beside it to compare;
-``signoff lock`` in the project folder prints ``LOCK PASS``.
-
-Four levels pass every check and are signed off: the base's two levels
-and both revision slices. The revision tops fail nothing: their only
-open items are the ``frozen`` check, which stops with "frozen.start is the
-final layout itself" (sign-off 1.6d, tried again in this run) since a
-revision's top is by design the base top's layout, and the goals
-``cells_added`` and ``cells_moved``, which take their figures from that
-check. ``make eco1-top-frozen`` and ``make eco2-top-frozen`` stand in and
-passed (no cell added, removed, resized or moved; the DEFs are equal). A
-revision top is therefore not signed off: only SIGNOFF PASS is.
-
-After the run, the ``tool:`` rows were tried once more in this build:
-``signoff run signoff/gtpu_encap_eco1.toml --only frozen,goals`` with an
-output folder of its own stopped again with "frozen.start is the final
-layout itself". In the build of ``191ed37`` a scratch copy of the
-configuration (not committed) with the base top's routed ``.odb`` as start
-had stopped with "incompatible database schema revision 0.139 > 0.129".
+Every level passes every check that applies and is signed off. The
+``lock`` check reads "not applicable" in a clean checkout, which lies
+outside the project folder and so has no locked limits beside it to
+compare; ``signoff lock`` in the project folder prints ``LOCK PASS``. The
+revision tops' ``frozen`` check reads "the configuration freezes nothing",
+as above; their goals (die area and egress efficiency) passed.
 
 Figures
 -------
@@ -144,213 +136,70 @@ Steps
 -----
 
 Results in the order the steps ended; a sign-off step's time includes its
-wait for a slot (the first ECO top's sign-off started at 21:44, had a slot
-from 22:53 and ran 68 minutes).
+wait for a slot (the base top's sign-off started at 05:12, had a slot from
+05:54 and ended at 06:36).
 
 =======================================  ======  ========
 Step                                     Result  Time
 =======================================  ======  ========
 unknown outputs                          PASS    0 s
-cell models of the gate-level benches    PASS    1 s
-lookup latency                           PASS    1 s
-slice to GDS and views                   PASS    3 min
-slice targets                            PASS    0 s
-scan shift                               PASS    4 s
-clock spread                             PASS    22 s
-first ECO routing and cells              PASS    1 min
-second ECO routing and cells             PASS    1 min
-first ECO equivalence                    PASS    23 s
-first ECO bench                          PASS    37 s
-top to GDS and views                     PASS    8 min
-second ECO equivalence                   PASS    14 s
-second ECO bench                         PASS    24 s
-second ECO scan shift                    PASS    29 s
-second ECO gate-level bench              PASS    4 min
+cell models of the gate-level benches    PASS    0 s
+lookup latency                           PASS    0 s
+slice to GDS and views                   PASS    92 s
+slice targets                            PASS    1 s
+scan shift                               PASS    2 s
+clock spread                             PASS    11 s
+first ECO routing and cells              PASS    35 s
+second ECO routing and cells             PASS    48 s
+first ECO equivalence                    PASS    14 s
+first ECO bench                          PASS    20 s
+top to GDS and views                     PASS    5 min
+second ECO equivalence                   PASS    10 s
+second ECO bench                         PASS    16 s
+second ECO scan shift                    PASS    23 s
+second ECO gate-level bench              PASS    93 s
 top targets                              PASS    0 s
-top scan shift                           PASS    18 s
-top clock spread                         PASS    23 s
-gate-level bench                         PASS    2 min
-first ECO top                            PASS    2 min
-first ECO scan shift                     PASS    23 s
-first ECO clock spread                   PASS    39 s
-first ECO gate-level bench               PASS    3 min
-second ECO top                           PASS    3 min
-slice sign-off                           PASS    25 min
-first ECO top unchanged                  PASS    33 s
-second ECO top unchanged                 PASS    32 s
-second ECO clock spread                  PASS    55 s
-first ECO slice sign-off                 PASS    27 min
-timing views by corner                   PASS    1 min
-hand-off views                           PASS    3 min
-second ECO slice sign-off                PASS    46 min
-top sign-off                             PASS    69 min
-second ECO top sign-off                  OPEN    73 min
-flat timing                              PASS    26 min
-second ECO flat timing                   PASS    23 min
-first ECO top sign-off                   OPEN    136 min
-first ECO flat timing                    PASS    16 min
+top scan shift                           PASS    9 s
+top clock spread                         PASS    11 s
+gate-level bench                         PASS    54 s
+first ECO top                            PASS    91 s
+first ECO scan shift                     PASS    18 s
+first ECO clock spread                   PASS    31 s
+first ECO gate-level bench               PASS    95 s
+second ECO top                           PASS    94 s
+first ECO top unchanged                  PASS    19 s
+second ECO top unchanged                 PASS    18 s
+slice sign-off                           PASS    14 min
+second ECO clock spread                  PASS    24 s
+timing views by corner                   PASS    34 s
+hand-off views                           PASS    105 s
+first ECO slice sign-off                 PASS    16 min
+second ECO slice sign-off                PASS    29 min
+first ECO top sign-off                   PASS    41 min
+second ECO top sign-off                  PASS    40 min
+first ECO flat timing                    PASS    15 min
+second ECO flat timing                   PASS    15 min
+top sign-off                             PASS    83 min
+flat timing                              PASS    13 min
 =======================================  ======  ========
 
-``make signoff`` exits 1 because a step that ends OPEN is not a pass: the
-two revision tops.
+All 39 steps passed and ``make signoff`` exited 0. The run took 114
+minutes.
 
 Earlier runs
 ------------
 
-The run of ``191ed37`` on 2026-12-22 from 17:37 to 20:27 UTC, on this
-build machine just after it was replaced (sign-off 1.6d installed anew),
-ran the same 39 steps with the hand-off's SDC of each mode alone. Its
-verdict lines were the same as above, word for word, and every figure of
-the tables above and of its project checks was the same to the last digit
-(the sign-off's ``report.json`` of each of the six levels differs from this
-run's only in the simulator's run time). ``.ci/run`` passed on a clean clone
-of ``d629ca0``, its record, with an empty home folder (``CI PASS``), in 9
-minutes.
-
-
-The first release run, of ``06594e3`` on 2026-12-22 from 05:31 to 08:51
-UTC, on an earlier build machine, ran the same steps but the timing views
-by corner, which did not exist yet. Its verdicts were the same; the
-``lock`` check passed there, which added one to each count:
-``SIGNOFF PASS gtpu_slice: 29 passed``, ``SIGNOFF PASS gtpu_encap: 30
-passed``, ``SIGNOFF PASS gtpu_slice_eco1`` and ``gtpu_slice_eco2: 30
-passed`` (all with ``--release``), and ``SIGNOFF OPEN`` with 28 passed and
-``frozen`` and ``goals`` open for both revision tops. Every figure of the
-tables above is the same to the last digit. ``.ci/run`` passed on a clean
-clone of its record commit ``118f8ac``. An earlier run still, on
-``9d564ad``, missed the top's setup by 9.9 ps
+Release 1.0 was judged before by ``make signoff SIGNOFF_FLAGS=--record``
+on clean checkouts of ``06594e3`` (2026-12-22, 05:31 to 08:51 UTC),
+``191ed37`` (17:37 to 20:27 UTC) and ``361a503`` (21:13 to 00:16 UTC), and
+by repeats of ``6a37fa6`` and ``361a503`` on replaced build machines, with
+the same design, flow and constraints. In each, the base's two levels and
+both revision slices signed off with ``--release``, and the revision tops,
+whose configurations then held a ``[frozen]`` table that the sign-off
+cannot judge on an unchanged top, ended ``SIGNOFF OPEN`` on ``frozen`` and
+``goals`` with nothing failed. Every figure of the tables above was the
+same in each of them to the last digit; in this run each level's
+``report.json`` differs from the repeat of ``361a503`` only in the
+simulator's run time, and every project check's log only in its times. An
+earlier run still, on ``9d564ad``, missed the top's setup by 9.9 ps
 (``release_1_0_9d564ad.rst``).
-
-Repeat of 6a37fa6 on a replaced machine
----------------------------------------
-
-The build machine was replaced, with the same tool versions (``make
-versions``) and sign-off 1.6d installed anew. ``make signoff
-SIGNOFF_FLAGS=--record`` ran again on a clean checkout of ``6a37fa6``,
-whose only changes since ``06594e3`` are documents and records, with an
-empty build folder, from 11:39 to 13:07 UTC, with nothing done by hand.
-
-- Every step ended as in the run of ``06594e3``: 36 PASS, and OPEN for the two revision tops.
-  The verdict lines are the same, except that the ``lock`` check now reads
-  "not applicable" in the clean checkout, which lies outside the project
-  folder, where it had passed; ``signoff lock`` in the project folder
-  printed ``LOCK PASS`` (0 of 2 locked files missing or changed).
-- Every figure of the tables above came out the same to the last digit
-  (setup +10.7, +6.1, +11.0, +8.2, +10.2 and +8.2 ps; hold +16.0, +10.3,
-  +12.5, +10.3, +12.5 and +10.3 ps; IR drop, power, cell counts, coverage
-  and mutants alike), and ``--record`` left ``runs/signoff.csv`` unchanged.
-  The flow's pinned thread counts make the build repeat exactly.
-- The ``tool:`` rows were tried again: ``signoff run
-  signoff/gtpu_encap_eco1.toml --only frozen,goals`` still stops with
-  "frozen.start is the final layout itself", and with the base top's
-  routed ``.odb`` as start (a scratch copy of the configuration, not
-  committed) it still stops with "incompatible database schema revision
-  0.139 > 0.129". The rows stay open.
-- On this machine the run took 88 minutes, against 200 before: the slice
-  reached GDS in 80 s and the top in 4 minutes; the top's sign-off (63
-  minutes) was the longest step.
-
-After the run, ``make check-views`` (added in ``4996a91``, and a step of
-the release run from that commit on) read the SS, TT and FF Liberty views
-of this run's six sets (slice and top of the base, ``eco1`` and ``eco2``)
-and passed: every delay arc is faster at TT than at SS and at FF than at
-TT (FF/TT at most 0.813 in the slice views and 0.826 in the top's, on
-1,356 and 4,480 arcs), so no view carries another corner's delays.
-``make check-views-bad``, given the slow slice view as the fast one,
-failed as it must. The release runs of ``191ed37`` and ``361a503`` ran it
-as a step.
-
-``.ci/run`` passed on a clean clone of ``b9372ca`` (that repeat's record) with an
-empty home folder (``CI PASS``) on the replaced machine.
-
-Repeat of 361a503 on a replaced machine
----------------------------------------
-
-The build machine was replaced again, with the same tool versions (``make
-versions``: synthesis 0.19.0, router 0.25.0, simulator 2026-12-14,
-equivalence checker 0.14.0) and sign-off 1.6d installed anew. ``make
-signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of ``361a503``
-with an empty build folder, on 2026-12-23 from 00:26 to 01:55 UTC, with
-nothing done by hand.
-
-- The 39 steps ended as above: 37 PASS, and OPEN for the two revision
-  tops. The six verdict lines are the same as above, word for word.
-- Every figure of the tables above came out the same to the last digit
-  (from each level's ``report.json``: setup +10.7, +6.1, +11.0, +8.2,
-  +10.2 and +8.2 ps at SS; hold +16.0, +10.3, +12.5, +10.3, +12.5 and
-  +10.3 ps at FF; IR drop 0.56% and 0.45%; power, placed cells, coverage
-  and mutants alike), and ``--record`` left ``runs/signoff.csv``
-  unchanged.
-- The hand-off views were written as above: 17 files in each of the four
-  folders, each ``SHA256SUMS`` checked, and the step passed with the
-  resolved SDC's checks and the two bad copies in it.
-- The ``tool:`` rows were tried again in this build. ``signoff run
-  signoff/gtpu_encap_eco1.toml --only frozen,goals`` and the same for
-  ``eco2``, each with an output folder of its own, stopped with
-  "frozen.start is the final layout itself"; a scratch copy of the first
-  revision top's configuration (not committed) with the base top's routed
-  ``.odb`` as start stopped with "incompatible database schema revision
-  0.139 > 0.129". The rows stay open.
-- The run took 89 minutes, against 183 for the release run above: the
-  slice reached GDS and views in 107 s and the top in 5 minutes, and the
-  first revision top's sign-off (62 minutes, started at 00:42) was the
-  longest step. ``signoff lock`` in the project folder printed ``LOCK
-  PASS``.
-
-``.ci/run`` passed on a clean clone of ``8ec46e9``, the release run's
-record, with an empty home folder (``CI PASS``) on this machine, in 9
-minutes.
-
-Tool rows and timing views, read again after the repeat
--------------------------------------------------------
-
-On 2026-12-23 at 02:30 UTC, on the same machine and in the build of the
-repeat of ``361a503`` above, with sign-off 1.6d:
-
-- ``signoff run signoff/gtpu_encap_eco1.toml --only frozen,goals`` and the
-  same for ``eco2``, each with an output folder of its own, stopped again
-  with "frozen.start is the final layout itself". The goals check also
-  found no figure for the bench and die-area goals, whose checks
-  ``--only`` left out; in the whole runs above they pass. The rows stay
-  open.
-- The sign-off's guide to closing now says that a partition's timing view
-  must be written in a session of its own for each corner, because with
-  several corners loaded the fast view takes the slow delays and hides
-  hold misses at the top. Every view of this project is written so
-  (``flow/views.tcl`` and ``flow/encap/views.tcl``, one call a corner).
-  The views of that build were read to confirm it: the smallest
-  clock-to-output of a rising clock edge over all output arcs (the first
-  table entry) is, at SS, TT and FF:
-
-  ======================  ========  ========  ========
-  View                    SS (ps)   TT (ps)   FF (ps)
-  ======================  ========  ========  ========
-  base slice              359.81    260.61    204.18
-  ``eco1`` slice          360.45    261.09    204.57
-  ``eco2`` slice          360.45    261.09    204.57
-  base top                387.79    271.21    205.77
-  ``eco1`` and ``eco2``   387.79    271.21    205.77
-  top
-  ======================  ========  ========  ========
-
-  Each fast view carries the fast corner's delays. The revision tops'
-  figures equal the base top's, since the top's own registers drive
-  those arcs and nothing of the top changed.
-
-``.ci/run`` passed on a clean clone of ``3eb60a2``, which added this
-section, with an empty home folder (``CI PASS``) on the same machine.
-
-On 2026-12-23 at 02:55 UTC, on the same machine, build and sign-off
-1.6d, the ``tool:`` rows were tried once more: ``signoff run
-signoff/gtpu_encap_eco1.toml --only frozen,goals`` and the same for
-``eco2`` stopped with "frozen.start is the final layout itself", and the
-scratch copy of the first revision top's configuration (not committed)
-with the base top's routed ``.odb`` as start stopped with "incompatible
-database schema revision 0.139 > 0.129". The rows stay open.
-
-On 2026-12-23 at 03:09 UTC, on the same machine, build and sign-off
-1.6d (the installed command unchanged since the 02:55 UTC retry), the
-same three runs were made again with the same stops: "frozen.start is
-the final layout itself" for both revision tops, and "incompatible
-database schema revision 0.139 > 0.129" for the ``.odb`` start. The rows
-stay open.

@@ -9,25 +9,18 @@ partitions (`gtpu_slice`) sit in a column under an L-shaped top
 (`gtpu_encap`), which holds the 8,192-entry session table, the APB registers
 and the counters.
 
-![The routed top level of the release 1.0 build (06594e3, make readme-picture): four slices on the west edge, the spine and the session banks in the foot of the L](doc/images/layout.png)
+![The routed top level of the release 1.0 build (1a66240, make readme-picture; byte for byte the image drawn from 06594e3): four slices on the west edge, the spine and the session banks in the foot of the L](doc/images/layout.png)
 
-Release 1.0 is commit `361a503`, judged by one run of `make signoff` from a
-clean checkout (`runs/release_1_0.rst`). The base signs off at both levels
-with **SIGNOFF PASS** under `--release`, and the slice of each ECO revision
-does too. The tops of the revisions, which are the base top's layout with
-the revision's slice inside, fail no check, but end **SIGNOFF OPEN**: the
-sign-off's `frozen` check cannot judge a top whose layout is unchanged by
-design, and the project's own check stands in for it. See "What is open"
-below, and `signoff/pending`. The earlier release runs, of `06594e3` (the
-same design and flow, before the check of the timing views by corner was
-added), its repeat on a replaced machine, and of `191ed37` (before the
-hand-off's SDC was also written resolved at each corner), gave the same
-verdicts and the same figures to the last digit, and so did a repeat of
-`361a503` on a replaced machine.
+Release 1.0 is commit `1a66240`, judged by one run of `make signoff` from a
+clean checkout (`runs/release_1_0.rst`). Every level signs off with
+**SIGNOFF PASS** under `--release`: the slice and the top of the base, and
+the slice and the top of each ECO revision. The earlier release runs, of
+`06594e3`, `191ed37` and `361a503` and their repeats, are named in that
+record.
 
 ## Targets and results
 
-Every figure comes from the release run of commit `361a503` on a clean
+Every figure comes from the release run of commit `1a66240` on a clean
 checkout (`runs/release_1_0.rst`). The intermediate revision `eco1` is in
 the release record.
 
@@ -51,36 +44,39 @@ the release record.
 | DRC (kit deck, beyond stock rules) and LVS | none | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass | 0 markers, LVS pass |
 | Coverage (lines, branches) | 90% | 99.2%, 98.2% | 99.1%, 98.4% | 99.6%, 99.4% | 99.3%, 99.1% |
 | Mutants caught (all, control) | 85%, 70% | 100%, 100% | 96.7%, 80.0% | 100%, 100% | 96.7%, 80.0% |
-| Late changes: cells added, moved | 150, 1,000 each | | | 138, 0 (`eco1` on the base); 2, 0 (`eco2` on `eco1`) | 0, 0 (`make eco2-top-frozen`) |
+| Late changes: cells added, moved | 150, 1,000 each | | | 138, 0 (`eco1` on the base); 2, 0 (`eco2` on `eco1`) | none at this level: the top's DEF is the base top's (`make eco2-top-frozen`) |
 | Power (TT, workload, SRAM views typical only: estimate) | none | 49.0 mW | 222.0 mW, each slice at its own 49.0 mW | 49.0 mW | 222.1 mW |
-| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** with `--release` | **SIGNOFF PASS** with `--release` | **SIGNOFF PASS** with `--release` | **SIGNOFF OPEN**, not signed off: `frozen` and `goals` open under `tool:` rows, nothing failed |
+| Sign-off verdict | SIGNOFF PASS | **SIGNOFF PASS** with `--release` | **SIGNOFF PASS** with `--release` | **SIGNOFF PASS** with `--release` | **SIGNOFF PASS** with `--release` |
 
 ## Release 1.0
 
-Release 1.0 is commit `361a503`. One run of `make signoff
+Release 1.0 is commit `1a66240`. One run of `make signoff
 SIGNOFF_FLAGS=--record` on a clean checkout of it, with an empty build
 folder, built the base and both ECO revisions at both levels, judged each
-level, ran every project check on each revision and wrote the hand-off
-views, with nothing done by hand (`runs/release_1_0.rst`). A level with no
-pending row is judged by the whole sign-off with `--release`; the revision
-tops, which have pending `tool:` rows, by the whole sign-off without it.
-The `lock` check reads "not applicable" in a clean checkout outside the
-project folder; `signoff lock` in the project folder passes.
+level with the whole sign-off and `--release`, ran every project check on
+each revision and wrote the hand-off views, with nothing done by hand
+(`runs/release_1_0.rst`). `signoff/pending` is empty. The `lock` check
+reads "not applicable" in a clean checkout outside the project folder;
+`signoff lock` in the project folder passes.
 
 | Revision | Level | Verdict |
 | --- | --- | --- |
 | base | slice | **SIGNOFF PASS** with `--release` (28 passed) |
 | base | top | **SIGNOFF PASS** with `--release` (29 passed) |
 | `eco1` | slice | **SIGNOFF PASS** with `--release` (29 passed) |
-| `eco1` | top | **SIGNOFF OPEN** (27 passed; open: `frozen`, `goals`) |
+| `eco1` | top | **SIGNOFF PASS** with `--release` (29 passed) |
 | `eco2` | slice | **SIGNOFF PASS** with `--release` (29 passed) |
-| `eco2` | top | **SIGNOFF OPEN** (27 passed; open: `frozen`, `goals`) |
+| `eco2` | top | **SIGNOFF PASS** with `--release` (29 passed) |
 
-Not signed off: the top of each ECO revision, `eco1` and the delivered
-`eco2`. Their open items are in `signoff/pending` (below). Every project
-check passed on every revision. An earlier release run, on `9d564ad`,
-missed the top's setup by 9.9 ps (`runs/release_1_0_9d564ad.rst`); the
-threshold swap after routing closed that path (`runs/top_vt_swap.rst`).
+Each late change is made once, in the partition, so its `frozen` check and
+its cells added and moved are judged in the revision's slice
+configuration, whose keep list holds the slice's abstract as the top sees
+it. A revision's top is the base top's layout by design, has no frozen
+table, and `make eco1-top-frozen` and `make eco2-top-frozen` record that its
+DEF equals the base top's. Every project check passed on every revision.
+An earlier release run, on `9d564ad`, missed the top's setup by 9.9 ps
+(`runs/release_1_0_9d564ad.rst`); the threshold swap after routing closed
+that path (`runs/top_vt_swap.rst`).
 
 ## Layout of the repository
 
@@ -138,19 +134,8 @@ the rest, and each was seen to fail on a bad input.
 
 ## What is open
 
-Each open item stands in `signoff/pending` with its reason. In short:
-
-- **The ECO revisions' tops are not signed off.** The sign-off's `frozen`
-  check cannot judge an ECO revision's top, whose layout is the base top's
-  by design: it stops with "frozen.start is the final layout itself"
-  (tried again with sign-off 1.6d in every release run and repeat, on four
-  build machines with the command installed anew on each, and three times
-  more on the build of the last repeat; given the base top's
-  routed database as start, it cannot read its newer schema). `make eco1-top-frozen` and
-  `make eco2-top-frozen` stand in (no cell added, removed, resized or
-  moved, and the DEFs equal) and pass, and both revision tops list the
-  check and the goals that take its figures as `tool:` rows. Every other
-  check of both revision tops passes.
+No level has an open item: `signoff/pending` is empty, and every level of
+both revisions signs off with `--release`.
 
 Known weaknesses that no check fails on:
 

@@ -203,3 +203,6 @@ same in each of them to the last digit; in this run each level's
 simulator's run time, and every project check's log only in its times. An
 earlier run still, on ``9d564ad``, missed the top's setup by 9.9 ps
 (``release_1_0_9d564ad.rst``).
+
+``.ci/run`` passed on a clean clone of ``b432b6e``, this record's commit,
+with an empty home folder (``CI PASS``).

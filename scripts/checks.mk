@@ -228,3 +228,33 @@ check-views-bad:
 	@if grep -q "^FAIL .*FF" $(VIEW_DIR)/bad.log; then \
 	    echo "CHECK PASS: the slow view as the fast one failed $$(grep -c '^FAIL' $(VIEW_DIR)/bad.log) lines"; \
 	else echo "FAIL the check failed, but on no arc"; echo "CHECK FAIL"; exit 1; fi
+
+# Placed cells of each level by class (scripts/count_cells.py): the base
+# slice and top, and each ECO revision's slice, from the final netlists. A
+# missing netlist or a cell in no class fails it.
+CELL_CLASS_DIR := $(OWN_CHECKS)/cell_classes
+cell-class-levels := gtpu_slice:$(SLICE)/6_final.v:$(SLICE)/1_synth.v \
+    gtpu_encap:$(ENCAP)/6_final.v:$(ENCAP)/1_synth.v \
+    $(foreach revision,$(ECO_REVISIONS),gtpu_slice_$(revision):$(ECO_DIR)/$(revision)/6_final.v:$(SLICE)/1_synth.v,$(ECO_DIR)/$(revision)/1_synth.v)
+
+.PHONY: count-cells count-cells-bad
+count-cells:
+	@mkdir -p $(CELL_CLASS_DIR)
+	@status=0; for set in $(cell-class-levels); do \
+	    level=$${set%%:*}; rest=$${set#*:}; final=$${rest%%:*}; synth=$$(echo $${rest#*:} | tr , ' '); \
+	    python3 scripts/count_cells.py $$level $$final $$synth > $(CELL_CLASS_DIR)/$$level.txt 2>&1 || status=1; \
+	    cat $(CELL_CLASS_DIR)/$$level.txt; \
+	done; \
+	if [ $$status = 0 ]; then echo "CHECK PASS"; else echo "CHECK FAIL"; exit 1; fi
+
+# The same count on a copy of the slice's netlist in which one hold buffer is
+# renamed to a name that no rule knows: it must fail on that cell.
+count-cells-bad: $(SLICE)/6_final.v
+	@mkdir -p $(CELL_CLASS_DIR)
+	@sed '0,/ hold[0-9]* (/s// unknown_cell_1 (/' $(SLICE)/6_final.v > $(CELL_CLASS_DIR)/bad.v
+	@grep -q " unknown_cell_1 (" $(CELL_CLASS_DIR)/bad.v || { echo "FAIL no hold buffer to rename"; echo "CHECK FAIL"; exit 1; }
+	@if python3 scripts/count_cells.py bad $(CELL_CLASS_DIR)/bad.v $(SLICE)/1_synth.v > $(CELL_CLASS_DIR)/bad.log 2>&1; then \
+	    echo "FAIL the count passed a cell in no class"; echo "CHECK FAIL"; exit 1; fi
+	@if grep -q "^FAIL no class for unknown_cell_1 " $(CELL_CLASS_DIR)/bad.log; then \
+	    echo "CHECK PASS: the renamed cell failed the count: $$(grep '^FAIL' $(CELL_CLASS_DIR)/bad.log)"; \
+	else echo "FAIL the count failed, but not on the renamed cell"; cat $(CELL_CLASS_DIR)/bad.log; echo "CHECK FAIL"; exit 1; fi

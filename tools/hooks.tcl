@@ -28,3 +28,21 @@ proc extract_for_timing {rules} {
 proc time_inputs_singly {} {
     set_joint_inputs 0
 }
+
+# Design repair buffers for slew and load limits alone. By default the tool's
+# repair also buffers nets that run into or over hardened blocks against
+# crosstalk (RSZ-9972), which no limit of this project asks for: at the top
+# it put 4,434 buffers on 4,286 such nets after global route. The setting is
+# kept in the database, so later stages follow it.
+proc repair_for_limits_only {} {
+    set_signoff_parts -noise_cures 0
+}
+
+
+# Every port keeps its buffer through later repairs, as the sign-off wants a
+# buffer at each port that switches. By default the tool's timing repair may
+# take a port buffer out when it rebuffers the net behind it. Kept in the
+# database.
+proc keep_port_buffers {} {
+    set_opt_config -keep_port_buffers 1
+}

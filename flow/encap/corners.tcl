@@ -11,7 +11,8 @@ define_corners ss ff
 foreach {corner tag} {ss SS ff FF} {
     foreach vt {RVT LVT} {
         foreach group {INVBUF SIMPLE AO OA} {
-            read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]
+            # FF has two releases of SIMPLE_RVT; the sign-off reads the earlier (211120).
+            read_liberty -corner $corner [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib.gz]] 0]
         }
         read_liberty -corner $corner [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_*.lib]
     }

@@ -12,7 +12,8 @@ set lib_dir $platform/lib/NLDM
 # fast view takes the slow clock-to-output, which hides hold at the top.
 foreach vt {RVT LVT SLVT} {
     foreach group {INVBUF SIMPLE AO OA} {
-        read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]
+        # FF has two releases of SIMPLE_RVT; the sign-off reads the earlier (211120).
+        read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib.gz]] 0]
     }
     read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_*.lib]
 }

@@ -28,7 +28,7 @@ ROUTE_COMMON := flow/checks.tcl flow/corners.tcl flow/stage_reports.tcl
 
 slice-env = DESIGN=gtpu_slice RESULTS=$(CURDIR)/$(SLICE) SDC=$(CURDIR)/$(SLICE_SDC)
 
-.PHONY: all synth floorplan scan pdn global stitch place picture cts grt route final gds route-picture slice-views \
+.PHONY: all synth floorplan scan pdn global stitch place picture cts grt route vt final gds route-picture slice-views \
     equiv equiv-stitch flow-check versions clean-slice FORCE
 all: gds route-picture slice-views
 
@@ -43,6 +43,7 @@ picture: $(SLICE)/place.png
 cts: $(SLICE)/5_cts.odb
 grt: $(SLICE)/6_grt.odb
 route: $(SLICE)/6_route.odb
+vt: $(SLICE)/6_vt.odb
 final: $(SLICE)/6_final.odb
 gds: $(SLICE)/6_final.gds
 route-picture: $(SLICE)/route.png
@@ -75,10 +76,11 @@ $(SLICE)/hash/global.sha: flow/place_global.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SL
 $(SLICE)/hash/stitch.sha: flow/scan_stitch.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE)/4_global.odb
 $(SLICE)/hash/place.sha: flow/place_detail.tcl $(FLOW_COMMON) $(SLICE_SDC) $(SLICE)/4_stitch.odb
 $(SLICE)/hash/picture.sha: flow/picture.tcl $(SLICE)/4_place.def
-$(SLICE)/hash/cts.sha: flow/cts.tcl $(ROUTE_COMMON) $(SLICE_SDC) $(SLICE)/4_place.odb
-$(SLICE)/hash/grt.sha: flow/route_global.tcl $(ROUTE_COMMON) $(SLICE_SDC) $(SLICE)/5_cts.odb
+$(SLICE)/hash/cts.sha: flow/cts.tcl flow/scan_order.tcl $(ROUTE_COMMON) $(SLICE_SDC) $(SLICE)/4_place.odb
+$(SLICE)/hash/grt.sha: flow/route_global.tcl flow/tie_share.tcl $(ROUTE_COMMON) $(SLICE_SDC) $(SLICE)/5_cts.odb
 $(SLICE)/hash/route.sha: flow/route_detail.tcl $(ROUTE_COMMON) $(SLICE_SDC) $(SLICE)/6_grt.odb
-$(SLICE)/hash/final.sha: flow/final.tcl $(ROUTE_COMMON) $(SLICE_SDC) $(SLICE)/6_route.odb
+$(SLICE)/hash/vt.sha: flow/vt.tcl flow/vt_recover.tcl $(ROUTE_COMMON) $(SLICE_SDC) $(SLICE)/6_route.odb
+$(SLICE)/hash/final.sha: flow/final.tcl $(ROUTE_COMMON) $(SLICE_SDC) $(SLICE)/6_vt.odb
 $(SLICE)/hash/gds.sha: $(SLICE)/6_final.def
 $(SLICE)/hash/route_picture.sha: flow/picture.tcl $(SLICE)/6_final.def
 $(SLICE)/hash/slice_views.sha: flow/views.tcl flow/checks.tcl tools/hooks.tcl $(SLICE_SDC) $(SLICE)/6_final.odb
@@ -115,6 +117,9 @@ $(SLICE)/6_grt.odb: $(SLICE)/hash/grt.sha
 
 $(SLICE)/6_route.odb: $(SLICE)/hash/route.sha
 	$(slice-env) $(PLACE_AND_ROUTE) flow/route_detail.tcl 2>&1 | tee $(SLICE)/logs/6_route.log
+
+$(SLICE)/6_vt.odb: $(SLICE)/hash/vt.sha
+	$(slice-env) $(PLACE_AND_ROUTE) flow/vt.tcl 2>&1 | tee $(SLICE)/logs/6_vt.log
 
 $(SLICE)/6_final.odb $(SLICE)/6_final.def $(SLICE)/6_final.v &: $(SLICE)/hash/final.sha
 	$(slice-env) $(PLACE_AND_ROUTE) flow/final.tcl 2>&1 | tee $(SLICE)/logs/6_final.log

@@ -13,6 +13,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_inputs]
 set_load 5 [all_outputs]
+# Output slew: the top's wire beyond each pin and the 5% that the slice's
+# timing views add to every arc must stay under the cells' 320 ps, so the
+# slice keeps its outputs under 250 ps. Without this limit, an output buffer
+# that placement drew 146 um away from its pin left 352 ps at SS.
+set_max_transition 250 [all_outputs]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

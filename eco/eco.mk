@@ -78,7 +78,7 @@ $(ECO_DIR)/%/base.odb $(ECO_DIR)/%/base.def: $$(eco-start-$$*)/6_final.odb $$(ec
 # The revision's folder holds its routed slice under the flow's own names, so
 # that the next revision and the view scripts read it as they read the base.
 $(ECO_DIR)/%/6_final.odb $(ECO_DIR)/%/6_final.def $(ECO_DIR)/%/6_final.v: $(ECO_DIR)/%/1_synth.v $(ECO_DIR)/%/base.odb \
-    eco/eco.tcl eco/eco_patch.py $(ROUTE_COMMON)
+    eco/eco.tcl eco/eco_patch.py flow/vt_recover.tcl $(ROUTE_COMMON)
 	ECO=$* ECO_DIR=$(CURDIR)/$(@D) RESULTS=$(CURDIR)/$(@D) SDC=$(CURDIR)/$(SLICE_SDC) BASE_DB=$(CURDIR)/$(@D)/base.odb \
 	    THREADS=$(ECO_THREADS) \
 	    ECO_NETLIST=$(CURDIR)/$(@D)/1_synth.v ECO_SCRIPTS=$(CURDIR)/eco ECO_LIBERTY="$(ECO_LIBERTY)" \

@@ -220,6 +220,15 @@ foreach name $eco_new_cells {
 puts "new cells resized: [llength $resized]"
 place_and_route_changes $resized [lsort -unique $resized_nets]
 
+# Threshold restore (vt_recover.tcl): the base's threshold recovery made
+# LVT gates RVT where they had setup to spare. Where the change now needs
+# that slack, the gates on its paths go back to LVT, down to the margin of
+# the repair above. Same abstracts: nothing moves and no wire changes.
+source $::env(FLOW_DIR)/vt_recover.tcl
+extract_for_timing $platform/rcx_patterns.rules
+set restored [restore_lvt 10.0 10 $work/reports/eco_lvt_restored.rpt]
+puts "base gates back to LVT: $restored"
+
 # Fill as in the flow
 filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect

@@ -65,9 +65,21 @@ foreach net [$block getNets] {
 }
 puts "tree leaves: [llength $leaves]"
 # Each SRAM gets a buffer of its own beside its clock pins, fed from the net
-# that feeds the nearest leaf, so it is clocked with the leaf's registers and
-# adds no load to them.
+# one level above the one that feeds the nearest leaf, so it adds no load to
+# the leaf's registers.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+proc clock_parent {net} {
+    foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} { return [[[$driver getInst] findITerm A] getNet] }
+    }
+    flow_fail "clock net [$net getName] has no driver"
+}
+# Each SRAM is clocked one tree level ahead of the leaf nearest to it. Its
+# inputs want about 50 ps of hold at FF, which at the leaf's own clock took
+# 1,148 delay cells; one level ahead took 419, and the sign-off still read
+# 87 ps or more of setup at SS on every SRAM input. Two levels ahead took 441
+# and left the slice 4 ps less setup slack.
+set sram_lead 1
 set sram_nets {}
 foreach term $sram_clocks {
     set inst [$term getInst]
@@ -85,8 +97,10 @@ foreach term $sram_clocks {
                 set best_distance $distance
             }
         }
-        foreach driver [$best getITerms] {
-            if {[$driver isOutputSignal]} { set parent [[[$driver getInst] findITerm A] getNet] }
+        set parent [clock_parent $best]
+        for {set step 0} {$step < $::sram_lead} {incr step} {
+            if {$parent eq $::clock_net} break
+            set parent [clock_parent $parent]
         }
         set index [dict size $sram_nets]
         set buffer [odb::dbInst_create $block $buffer_master clkbuf_sram_$index]
@@ -106,6 +120,13 @@ foreach term $sram_clocks {
 detailed_placement
 global_connect
 
+# Scan chains in the order of the tree's leaves (scan_order.tcl)
+source $::env(FLOW_DIR)/scan_order.tcl
+for {set chain 0} {$chain < 4} {incr chain} {
+    order_chain_by_leaf $block $chain 4
+}
+check_chains 4
+
 # Port budgets from the tree
 # The constraints are read again with the tree built, so that the port delays
 # count from the registers' mean clock arrival.
@@ -122,10 +143,11 @@ report_stage 5_cts_tree
 repair_design
 # Setup at SS and hold at FF, with both corners loaded
 # The fakeram inputs want about 50 ps of hold, which the buffers take from
-# the room left in the macro halos.
+# the room left in the macro halos. The hold margin is the one that the
+# specification derives for placement estimates ("Hold margins by stage").
 set_opt_config -area_per_period 20
 repair_timing -setup -setup_margin 15
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 4
 detailed_placement
 global_connect
 check_placement -verbose

@@ -5,7 +5,7 @@ source $::env(FLOW_DIR)/checks.tcl
 source $::env(FLOW_DIR)/corners.tcl
 source $::env(FLOW_DIR)/stage_reports.tcl
 set_thread_count $::env(THREADS)
-read_db $::env(RESULTS)/6_route.odb
+read_db $::env(RESULTS)/6_vt.odb
 
 set reports $::env(RESULTS)/reports
 file mkdir $reports
@@ -24,7 +24,7 @@ write_def $::env(RESULTS)/6_final.def
 write_verilog $::env(RESULTS)/6_final.v
 
 # Timing on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 set ::clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]

@@ -14,7 +14,7 @@ set_routing_layers -signal M2-M6 -clock M2-M6
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 check_constraints
 
-global_placement -timing_driven -routability_driven -density 0.60
+global_placement -timing_driven -routability_driven -density 0.60 -keep_resize_below_overflow 0
 
 global_connect
 check_macros

@@ -20,9 +20,10 @@ file mkdir $reports
 detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M6 -verbose 1
 
 # Repair on extracted wires
-# The routed tree and the SRAM clock pins shift hold by up to 30 ps against
-# the global-route estimate, most at the fakeram inputs at FF.
-route_repair 10 15 [list -ext_model_file $platform/rcx_patterns.rules] \
+# The hold margin covers the most by which this extraction read hold better
+# than the sign-off's on the release 1.0 slice (specification, "Hold margins by
+# stage").
+route_repair 10 4 [list -ext_model_file $platform/rcx_patterns.rules] \
     [list -bottom_routing_layer M2 -top_routing_layer M6]
 
 # The kit's technology LEF has no antenna rules, so this only confirms that

@@ -27,7 +27,13 @@ report_stage 6_grt_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 8
+# The hold margin is the one that the specification derives for global-route
+# estimates ("Hold margins by stage").
+repair_timing -hold -hold_margin 4
+
+# Tied macro pins share tie cells (tie_share.tcl), eight to a cell
+source $::env(FLOW_DIR)/tie_share.tcl
+share_macro_ties 8
 
 # Port buffers
 # Setup repair can take out an input's port buffer when it rebuffers a wide

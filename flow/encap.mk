@@ -67,13 +67,13 @@ $(ENCAP)/hash/scan.sha: flow/scan_swap.tcl flow/checks.tcl flow/libraries.tcl $(
 $(ENCAP)/hash/pdn.sha: flow/encap/pdn.tcl $(ENCAP_FLOW) $(ENCAP)/2_scan.odb
 $(ENCAP)/hash/global.sha: flow/encap/place_global.tcl $(ENCAP_FLOW) $(ENCAP_SDC) $(ENCAP)/3_pdn.odb
 $(ENCAP)/hash/stitch.sha: flow/encap/scan_stitch.tcl flow/encap/chains.tcl $(ENCAP_FLOW) $(ENCAP_SDC) $(ENCAP)/4_global.odb
-$(ENCAP)/hash/place.sha: flow/encap/place.tcl flow/encap/report.tcl flow/encap/chains.tcl $(ENCAP_FLOW) $(ENCAP_SDC) \
+$(ENCAP)/hash/place.sha: flow/encap/place.tcl flow/encap/report.tcl flow/encap/chains.tcl tools/hooks.tcl $(ENCAP_FLOW) $(ENCAP_SDC) \
     $(ENCAP)/4_stitch.odb
 $(ENCAP)/hash/picture.sha: flow/encap/picture.tcl $(ENCAP)/4_place.def
 $(ENCAP)/hash/cts.sha: flow/encap/cts.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP_SDC) $(SLICE_VIEW_FILES) $(ENCAP)/4_place.odb
 $(ENCAP)/hash/grt.sha: flow/encap/route_global.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP_SDC) $(ENCAP)/5_cts.odb
 $(ENCAP)/hash/route.sha: flow/encap/route_detail.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP_SDC) $(ENCAP)/6_grt.odb
-$(ENCAP)/hash/vt.sha: flow/encap/vt_swap.tcl flow/encap/slvt.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP_SDC) $(ENCAP)/6_route.odb
+$(ENCAP)/hash/vt.sha: flow/encap/vt_swap.tcl flow/encap/slvt.tcl flow/vt_recover.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP_SDC) $(ENCAP)/6_route.odb
 $(ENCAP)/hash/final.sha: flow/encap/final.tcl flow/encap/chains.tcl flow/encap/slvt.tcl $(ENCAP_ROUTE_FLOW) $(ENCAP_SDC) \
     $(ENCAP)/6_vt.odb
 $(ENCAP)/hash/gds.sha: flow/encap/stream.py $(ENCAP)/6_final.def $(SLICE)/6_final.gds $(ENCAP_SLVT_GDS)

@@ -160,7 +160,9 @@ set_case_analysis 0 [get_ports scan_en]
 set_opt_config -area_per_period 20
 repair_timing -setup -setup_margin 15
 unset_dont_use {HB*}
-repair_timing -hold -hold_margin 10
+# Hold margin for placement estimates, as derived in the specification ("Hold
+# margins by stage")
+repair_timing -hold -hold_margin 4
 detailed_placement
 global_connect
 check_placement -verbose

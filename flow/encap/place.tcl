@@ -1,8 +1,14 @@
 # Repair and legal placement of the top after the chains are stitched
 
+source $::env(TOOL_HOOKS)
 source $::env(FLOW_DIR)/encap/setup.tcl
 source $::env(FLOW_DIR)/encap/chains.tcl
 read_db $::env(RESULTS)/4_stitch.odb
+# Repairs from here on buffer for slew, load and wire length, and not against
+# crosstalk over the slices, which no limit asks for, and they leave every
+# port its buffer; the database keeps both settings.
+repair_for_limits_only
+keep_port_buffers
 read_constraints $::env(SDC)
 check_constraints
 source $platform/setRC.tcl
@@ -15,11 +21,12 @@ set dbu [$block getDefUnits]
 # Design repair and legal placement
 # The scan enable is held low by case analysis, which hides its slew and
 # load from repair, so the case is lifted while its buffer tree is built.
-# Wires are cut every 60 um, so the ingress runs down the spine get
-# repeaters at about the spacing that suits M6 and M7.
+# Wires are not cut for length alone: with every wire cut at 60 um this
+# repair put 3,271 buffers on 1,830 nets, and setup at global route was no
+# better than without it; timing repair buffers the runs that need it.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
-repair_design -max_wire_length 60
+repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

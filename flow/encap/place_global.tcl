@@ -16,6 +16,6 @@ buffer_ports
 # The top's own cells fill a few percent of the free area, so the target
 # density is kept low enough that the lookup logic is not packed into one
 # corner of the foot.
-global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1
+global_placement -timing_driven -density 0.5 -pad_left 1 -pad_right 1 -keep_resize_below_overflow 0
 
 write_db $::env(RESULTS)/4_global.odb

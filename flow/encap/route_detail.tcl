@@ -21,8 +21,10 @@ detailed_route -output_drc $reports/6_route_drc.rpt -bottom_routing_layer M2 -to
 
 # Repair on extracted wires
 # The setup margin covers the sign-off's own extraction, which read the
-# ingress runs up to 12 ps worse than this one.
-route_repair 15 10 [list -ext_model_file $platform/rcx_patterns.rules] \
+# ingress runs up to 12 ps worse than this one. The hold margin covers the
+# most by which this extraction read hold better than the sign-off's
+# (specification, "Hold margins by stage").
+route_repair 15 4 [list -ext_model_file $platform/rcx_patterns.rules] \
     [list -bottom_routing_layer M2 -top_routing_layer M7]
 
 # The kit's technology LEF has no antenna rules, so this only confirms that

@@ -27,11 +27,17 @@ report_stage 6_grt_before_repair
 global_route -start_incremental
 set_dont_use {HB*}
 unset_case_analysis [get_ports scan_en]
-repair_design
+# The slices' outputs drive long top wires (the configuration read data runs
+# to the APB slave at the south edge), and the routed wires read their slew
+# up to 4% over the 320 ps limit where this estimate read them under it, so
+# design repair keeps 10% of each slew limit in hand here.
+repair_design -slew_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 20
 unset_dont_use {HB*}
-repair_timing -hold -hold_margin 8
+# Hold margin for global-route estimates (specification, "Hold margins by
+# stage")
+repair_timing -hold -hold_margin 4
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $reports/6_grt_congestion_repair.rpt

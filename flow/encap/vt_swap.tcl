@@ -9,6 +9,7 @@
 source $::env(TOOL_HOOKS)
 source $::env(FLOW_DIR)/encap/corners.tcl
 source $::env(FLOW_DIR)/encap/slvt.tcl
+source $::env(FLOW_DIR)/vt_recover.tcl
 read_slvt_liberty SS ss
 read_slvt_liberty FF ff
 read_db $::env(RESULTS)/6_route.odb
@@ -70,6 +71,19 @@ set after_hold [expr {1e12 * [sta::worst_slack_cmd min]}]
 puts [format "after the swap: setup WNS %.1f ps, hold WNS %.1f ps" $after_setup $after_hold]
 if {$after_setup < 0} { flow_fail [format "setup misses by %.1f ps after the swap" [expr {-$after_setup}]] }
 if {$after_hold < 0} { flow_fail [format "hold misses by %.1f ps after the swap" [expr {-$after_hold}]] }
+
+# Threshold recovery (vt_recover.tcl): LVT gates with setup to spare become
+# RVT, as long as every path keeps 30 ps. This extraction read the top's
+# setup up to 26 ps better than the sign-off's on the release 1.0 top
+# (specification, "Margins by stage"), so no path is slowed below that.
+set target 30.0
+set recovered [recover_vt $target 15.0 10 $reports/6_vt_recovered.rpt]
+puts "gates now RVT: $recovered"
+set final_setup [expr {1e12 * [sta::worst_slack_cmd max]}]
+set final_hold [expr {1e12 * [sta::worst_slack_cmd min]}]
+puts [format "after the recovery: setup WNS %.1f ps, hold WNS %.1f ps" $final_setup $final_hold]
+if {$final_setup < min($target, $after_setup) - 0.05} { flow_fail [format "setup WNS %.1f ps after the recovery" $final_setup] }
+if {$final_hold < min(0.0, $after_hold)} { flow_fail [format "hold WNS %.1f ps after the recovery" $final_hold] }
 
 check_placement -verbose
 write_db $::env(RESULTS)/6_vt.odb

@@ -45,6 +45,8 @@ step-xprop = unknown outputs | $(MAKE) -j1 check-xprop |
 step-gatesim = gate-level bench | $(MAKE) -j1 check-gatesim | top-build models
 step-handoff = hand-off views | $(MAKE) -j1 handoff | top-build eco2-top
 step-views = timing views by corner | $(MAKE) -j1 check-views check-views-bad | top-build eco1-top eco2-top
+step-cells = cell classes | $(MAKE) -j1 count-cells count-cells-bad | slice-build top-build eco1 eco2
+step-stage-slack = margins by stage | $(MAKE) -j1 stage-slack | slice-signoff top-signoff
 
 # eco2 starts from eco1's routed slice, and its top from eco1's top.
 eco-needs-eco1 := slice-build
@@ -74,7 +76,7 @@ eco-step-ids = $(1)-top $(1)-slice-signoff $(1)-top-signoff $(1)-equiv $(1)-benc
     $(1)-scan $(1)-clocks $(1)-gatesim $(1)-flat
 RELEASE_STEP_IDS := slice-build top-build $(ECO_REVISIONS) slice-signoff top-signoff \
     $(foreach revision,$(ECO_REVISIONS),$(call eco-step-ids,$(revision))) \
-    slice-targets top-targets models scan top-scan clocks top-clocks flat latency xprop gatesim handoff views
+    slice-targets top-targets models scan top-scan clocks top-clocks flat latency xprop gatesim handoff views cells stage-slack
 
 # The fields of a step: spaces are kept as ~ while the line is split at |.
 space := $(subst ,, )

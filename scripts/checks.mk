@@ -258,3 +258,30 @@ count-cells-bad: $(SLICE)/6_final.v
 	@if grep -q "^FAIL no class for unknown_cell_1 " $(CELL_CLASS_DIR)/bad.log; then \
 	    echo "CHECK PASS: the renamed cell failed the count: $$(grep '^FAIL' $(CELL_CLASS_DIR)/bad.log)"; \
 	else echo "FAIL the count failed, but not on the renamed cell"; cat $(CELL_CLASS_DIR)/bad.log; echo "CHECK FAIL"; exit 1; fi
+
+# Slack by stage: how much better each wire model of the flow (placement and
+# global-route estimates, the flow's extraction) reads each endpoint than the
+# sign-off does, on the final layout of each base level: hold at FF and setup
+# at SS. The specification derives the repair margins from these figures
+# ("Margins by stage"). Needs each level's whole sign-off in build/signoff.
+STAGE_SLACK_DIR := $(OWN_CHECKS)/stage_slack
+stage-slack-sets := gtpu_slice:$(SLICE):$(SLICE_SDC):M6: \
+    gtpu_encap:$(ENCAP):$(ENCAP_SDC):M7:$(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_2048x39.lib,$(SLICE_VIEWS)/gtpu_slice_CORNER.lib
+
+.PHONY: stage-slack
+stage-slack:
+	@mkdir -p $(STAGE_SLACK_DIR)
+	@status=0; for set in $(stage-slack-sets); do \
+	    IFS=: read level folder sdc layer libs <<< "$$set"; \
+	    for check in hold:min:FF setup:max:SS; do \
+	        IFS=: read name kind corner <<< "$$check"; lower=$$(echo $$corner | tr A-Z a-z); \
+	        out=$(STAGE_SLACK_DIR)/$${level}_$$name; \
+	        ODB=$(CURDIR)/$$folder/6_final.odb SDC=$(CURDIR)/$$sdc SLACK_OUT=$(CURDIR)/$$out CORNER=$$corner CHECK=$$kind \
+	            TOP_LAYER=$$layer EXTRA_LIBS="$$(echo $$libs | tr , ' ' | sed "s/CORNER/$$lower/g")" FLOW_DIR=$(FLOW_DIR) \
+	            $(PLACE_AND_ROUTE) scripts/slack_by_stage.tcl > $$out.log 2>&1 || { echo "FAIL $$level $$name: see $$out.log"; status=1; continue; }; \
+	        echo "$$level"; \
+	        python3 scripts/slack_by_stage.py $$name build/signoff/$$level/timing/func/$$corner/sta.tsv $$out 30 \
+	            | tee $$out.txt || status=1; \
+	    done; \
+	done; \
+	if [ $$status = 0 ]; then echo "CHECK PASS"; else echo "CHECK FAIL"; exit 1; fi

@@ -50,15 +50,15 @@ RULES = (
     # Buffers that the placement puts on ports (input, output), that the scan
     # stitch puts on the chain ends, and that the flow puts back on inputs
     ("port buffers", lambda n, m, s: re.match(r"^(input\d+|output\d+|port_buffer\d*|"
-        r"scan_(in|out)_buffer_\d+)$", n) is not None),
+        r"scan_(in|out)_buffer_\d+|scan_en_port_buffer)$", n) is not None),
     ("hold buffers", lambda n, m, s: re.match(r"^hold\d+$", n) is not None),
     ("ECO patch cells", lambda n, m, s: re.match(r"^eco_\w+_cell\d+$", n) is not None),
     ("registers and clock gates", lambda n, m, s: SEQUENTIAL.match(m) is not None),
     ("logic from synthesis", lambda n, m, s: s),
     # Buffers of design repair (slew, load, fanout, wire length) and of setup
-    # repair
+    # repair, and the flow's own tree of the scan enable
     ("repeaters and repair buffers", lambda n, m, s: re.match(r"^(rebuffer|load_slew|wire|max_length|"
-        r"split|fanout|max_cap|buffer)\d+$", n) is not None),
+        r"split|fanout|max_cap|buffer)\d+$|^scan_en_(leaf|trunk)_\d+$", n) is not None),
     ("logic rebuilt by timing repair", lambda n, m, s: re.match(r"^(remap|clone)\d+$", n) is not None),
 )
 

@@ -123,3 +123,10 @@ slice, as at the top, and the slice keeps 5.47 ns.
 
 Minimum delays are 0 at every port, so the slice takes no credit for hold
 from the top's wires. Hold across the boundary is checked in flat timing.
+
+Every output of the slice keeps its slew under 250 ps at every corner (a
+``set_max_transition`` in both modes' constraints). The top sees the slice's
+outputs through views that add the slice's 5% derate, and drives its own
+wire from the pin, so the slice leaves that room under the cells' 320 ps
+limit. Without it, an output buffer that placement drew 146 um away from
+its pin left 352 ps at the top's sign-off corner.

@@ -51,6 +51,31 @@ ps, late arrivals), those of ``pclk`` at most 0.5 ps and those of the slice
 at most 1.1 ps (a one-off probe, not a step of the flow), so a port budget
 read from the resolved SDC can sit that much from the sign-off's.
 
+Port buffers
+------------
+
+Every port of the block that switches has one buffer of its own between
+the pin and the block's logic, and so does every such port of a slice
+inside it. The sign-off asks for a buffer at each port that switches, and
+the boundary needs one on both sides:
+
+- Packet buffer (``inN_*`` inputs): the packet buffer drives each input
+  with a ``BUFx2_ASAP7_75t_R`` (the budgets above), so each input must load
+  it with a known, small pin capacitance, that of one buffer's input near
+  the pin, and not with the logic and wires behind it. The ready outputs
+  to the packet buffer are driven the same way as the egress outputs.
+- Egress MACs (``outN_*`` outputs): each MAC input is 5 fF, and each output
+  is driven by a known cell, a buffer in the column along the west edge, so
+  the output's delay and slew into the MAC do not hang on the logic behind
+  it. The ready inputs from the MACs are buffered as the ingress inputs.
+- APB, reset and scan ports keep a buffer for the same reasons. The clock
+  inputs get none, since their trees start at the pin.
+
+In release 1.1 the base top has one buffer at each of its switching ports
+and nothing else was kept at the boundary: buffers that the placer's timing
+passes and the repairs against crosstalk had added beside them are gone
+(``runs/area_recovery.rst``).
+
 Clock insertion
 ---------------
 

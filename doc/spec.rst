@@ -259,6 +259,103 @@ its reset. Each slice has four chains on ``clk`` (``scan_in[4N+3:4N]`` to
 ``scan_en`` has a buffer tree.
 
 Cells are LVT and RVT, and SLVT is allowed on at most 25% of the cells.
+After routing, each level's LVT gates that have setup slack to spare become
+their RVT twins, which leak less and have the same abstract, so nothing
+moves; registers, clock gates, the clock tree and the slice's port
+buffers keep their cells. The slice keeps every path at 10 ps, the margin of its repair
+on extracted wires, and the top at 30 ps (see below).
+
+Layout cells and margins
+------------------------
+
+The layout adds cells to what synthesis writes: registers become scan
+flops, and the layout adds the clock tree, port buffers, repeaters and
+repair buffers, hold buffers and tie cells. ``make count-cells`` counts each
+level's placed cells in these classes. Release 1.0 placed 30,630 cells in
+the slice and 21,910 of the top's own, against the planned 26,000 and
+16,000; 5,011 of the slice's were hold buffers, and 4,434 of the top's were
+repair buffers that no limit asked for. The flow now keeps out what no
+limit asks for:
+
+- The placer's timing passes keep no buffers
+  (``-keep_resize_below_overflow 0``). In the slice those passes had left
+  a scan enable tree of 447 small buffers and buffered nets that later
+  repair buffered again; at the top they left 3,271 buffers on 1,830 nets
+  with the wire-length cut below. The repair after placement builds what
+  the limits need, the scan enable's tree included.
+- Each slice's scan chains are put in the order of the clock tree's leaves
+  once the tree is built: the flops on one leaf follow each other, and the
+  leaves follow the serpentine of the chain's band. A shift path from one
+  flop's ``QN`` to the next ``SI`` has almost no delay, so skew between two
+  leaves failed hold there. Each chain keeps its flops, so its length and
+  its ends stay.
+- Each SRAM is clocked from one tree level above the leaf nearest to it.
+  The SRAMs' inputs want 50 ps of hold at FF, which at the leaf's own
+  clock took about 1,100 delay cells; their setup at SS keeps more than
+  80 ps.
+- Tied macro pins share a tie cell, eight to one, along the macro's edge;
+  each register file's write mask had a tie cell for each of its 64 pins.
+  The shared ties are kept under dont_touch, since later repair would part
+  them again.
+- The slice keeps the slew of its outputs under 250 ps (an SDC limit), so
+  that the top's wire beyond each pin and the 5% that the slice's views add
+  stay under the cells' 320 ps. Without that limit an output buffer drawn
+  146 um away from its pin left 352 ps at SS.
+- At the top, repair buffers nets for slew, load and wire length only, and
+  not against crosstalk on nets into or over the slices, which no limit of
+  this block asks for; the repair after global routing keeps 10% of each
+  slew limit in hand, for the slices' outputs on long top wires. Wires are
+  no longer cut every 60 um for length alone: with the cut, setup at global
+  route was no better, and timing repair buffers the runs that need it.
+  Every port keeps its buffer through repair, since the sign-off wants a
+  buffer at each port that switches.
+
+Margins by stage
+~~~~~~~~~~~~~~~~
+
+The sign-off already applies the 8 ps hold uncertainty. The flow's hold
+repair aims above it by a margin that covers how much better the flow's
+wire model of the stage reads hold than the sign-off does. On the final
+layouts of release 1.0, each endpoint's hold slack at FF was read under the
+flow's placement estimate, its global-route estimate and its own
+extraction, and compared with the sign-off's own figure for the same
+endpoint (``make stage-slack``). Over the endpoints within 30 ps at
+sign-off (6,225 in the slice, 2,516 at the top), the flow read hold better
+than the sign-off by (ps):
+
+=========================  ==========================  ==========================
+Wire model                 Slice: median, p99, most    Top: median, p99, most
+=========================  ==========================  ==========================
+Placement estimate         +0.2, +6.2, +30.8           +0.4, +3.7, +7.2
+Global-route estimate      +0.3, +5.6, +14.0           +0.5, +5.7, +16.0
+Flow's extraction          +0.5, +2.3, +4.0            +0.4, +2.0, +3.7
+=========================  ==========================  ==========================
+
+The repair on extracted wires is the last one, and its extraction read hold
+at most 4.0 ps better than the sign-off, so its hold margin is 4 ps. The
+repairs after the tree and after global routing aim at the same 4 ps. What
+their estimates misread (up to about 6 ps at the 99th percentile) is left to
+the repair on extracted wires, which reads within 4 ps of the sign-off; a
+larger early margin only pads endpoints that the routed layout does not
+need padded. Release 1.0 used 10, 8 and 15 ps in the slice and 10, 8 and
+10 ps at the top.
+
+Setup, read the same way at SS over the endpoints within 30 ps at sign-off:
+
+=========================  ==========================  ==========================
+Wire model                 Slice: median, p99, most    Top: median, p99, most
+=========================  ==========================  ==========================
+Placement estimate         -19.6, -12.9, -0.6          +32.1, +44.7, +44.7
+Global-route estimate      -14.9, -8.2, -8.0           +6.3, +25.9, +25.9
+Flow's extraction          -8.6, -6.1, -4.6            +17.0, +26.2, +26.2
+=========================  ==========================  ==========================
+
+The slice's flow reads setup worse than the sign-off everywhere, so its
+setup margins (15, 10 and 10 ps) only leave slack at sign-off, and they
+stay. The top's extraction reads setup up to 26 ps better than the
+sign-off (its own repair keeps 15 ps and the threshold swap 20 ps, which
+left 6.1 ps at sign-off in release 1.0), so the top's threshold recovery
+slows no path below 30 ps in the flow's timing.
 
 ECO provisions
 --------------

@@ -165,9 +165,18 @@ signoff-release:
 # runs/signoff.csv and cannot renew them. A level with a pending row cannot
 # pass --release, which fails every open item, so it runs the whole sign-off
 # without it, with SIGNOFF_FLAGS.
+#
+# A change of the layout moves the figures that the record check compares,
+# so before a release the figures are renewed by a recording run:
+# make signoff SIGNOFF_JUDGE=record SIGNOFF_FLAGS=--record runs every level's
+# whole sign-off with --record and no --release, and its runs/signoff.csv is
+# committed; the release run of that commit then compares with it.
+SIGNOFF_JUDGE ?= release
 signoff-judge:
 	@name=$(basename $(notdir $(SIGNOFF_CONFIG))); \
-	if grep -q "^$$name:" signoff/pending; then \
+	if [ "$(SIGNOFF_JUDGE)" = record ]; then \
+	    echo "$$name: recording run, whole sign-off with $(SIGNOFF_FLAGS)"; $(MAKE) --no-print-directory signoff-whole; \
+	elif grep -q "^$$name:" signoff/pending; then \
 	    echo "$$name has pending rows: whole sign-off"; $(MAKE) --no-print-directory signoff-whole; \
 	else \
 	    echo "$$name has no pending row: whole sign-off with --release"; $(MAKE) --no-print-directory signoff-release-whole; \

@@ -107,11 +107,14 @@ off with ``--release``, and ``eco2``'s top, which is the base top's layout
 with ``eco2``'s slice in each slice instance, is described in the
 README's release section.
 
-The top's layout holds 26 SLVT buffers, put in by the threshold swap after
-routing (``flow/encap/vt_swap.tcl``, listed in
-``build/gtpu_encap/reports/6_vt_swaps.rpt``) on seven of slice 3's ingress
-paths and on the ``out0_ready`` and ``out1_ready`` inputs. Every other cell of both levels is LVT or RVT. The chip's own
-verification of the block needs the kit's SLVT cells beside the others.
+The threshold swap after routing (``flow/encap/vt_swap.tcl``, listed in
+``build/gtpu_encap/reports/6_vt_swaps.rpt``) puts SLVT buffers on the
+top's setup paths that keep less than 20 ps; in the release 1.1 build no
+path needed one, so both levels hold LVT and RVT cells only. After it, LVT
+gates with setup to spare become RVT at both levels
+(``flow/vt_recover.tcl``; ``reports/6_vt_swaps.rpt`` of the slice and
+``reports/6_vt_recovered.rpt`` of the top). The chip's own verification of
+the block needs the kit's LVT and RVT cells.
 
 ``make handoff`` writes one folder for each delivered revision (the base
 and ``eco2``) and level under ``build/handoff``, with a checksum list:

@@ -21,7 +21,7 @@ Level           Contents                                            Planned cell
 ==============  ==================================================  =================
 ``gtpu_encap``  L-shaped top: lookup, APB, registers,               about 16,000 own
                 counters, reset and four slice instances
-``gtpu_slice``  one slice partition, hardened once and              about 26,000
+``gtpu_slice``  one slice partition, hardened once and              about 26,100
                 placed four times (``u_slice0`` to ``u_slice3``)
 ==============  ==================================================  =================
 
@@ -275,7 +275,12 @@ level's placed cells in these classes. Release 1.0 placed 30,630 cells in
 the slice and 21,910 of the top's own, against the planned 26,000 and
 16,000; 5,011 of the slice's were hold buffers, and 4,434 of the top's were
 repair buffers that no limit asked for. The flow now keeps out what no
-limit asks for:
+limit asks for, and release 1.1 places 26,080 cells in the slice and 15,195
+of the top's own, 119,515 in all. The slice's planned size is therefore
+about 26,100, not 26,000: what holds it there is its 1,171 hold buffers,
+558 of which the repair after global routing adds to bring endpoints that
+already meet hold up to the 4 ps margin derived below. The top's own plan
+of 16,000 stands.
 
 - The placer's timing passes keep no buffers
   (``-keep_resize_below_overflow 0``). In the slice those passes had left
@@ -385,6 +390,9 @@ routing, so the changes' few gates find free sites beside their logic. Each
 change is kept as an RTL patch in ``eco/`` with a script that applies it to
 the routed database. The second change starts from the first one's routed
 database. On the released base the first change adds 138 cells and the
-second 2, and neither moves a base cell. Each new cell is first put at the
+second 2, and neither moves a base cell. Where a change needs setup slack
+that the base's threshold recovery spent, its script returns the base gates
+on its paths to LVT (four for the first change in release 1.1), which moves
+nothing. Each new cell is first put at the
 centre of its nets, counting other new cells once they have a place, since
 a cell whose nets hold only new cells otherwise lands at the core's corner.

@@ -341,3 +341,12 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - 0 beyond stock rules
      - as above
+   * - `area_recovery <area_recovery.rst>`_
+     - all six levels
+     - release 1.1 candidate (375904f), clean checkout: 35 steps pass; each sign-off fails only record (and the tops levels), since runs/signoff.csv holds release 1.0's figures
+     - +6.4, +20.3, +7.0, +20.5, +6.0, +20.5
+     - 0
+     - +10.8, +9.6, +10.8, +9.4, +10.8, +9.4 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 4,676 slice, 2,274 top own

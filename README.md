@@ -18,6 +18,19 @@ the slice and the top of each ECO revision. The earlier release runs, of
 `06594e3`, `191ed37` and `361a503` and their repeats, are named in that
 record.
 
+## Release 1.1 (area recovery), not yet signed off
+
+Commit `375904f` recovers the layout's area (`runs/area_recovery.rst`): the
+slice places 26,080 cells (30,630 in release 1.0) and the top 15,195 of its
+own (21,910), 119,515 in all. Its clean-checkout run of `make signoff`
+passed 35 of 41 steps, every project check among them; the six sign-offs
+each failed only the `record` check, which compares with the figures of
+release 1.0 in `runs/signoff.csv`, and the tops' `levels` check, which reads
+the slices' failed reports. These nine items are in `signoff/pending`. The
+next step is a recording run (`make signoff SIGNOFF_JUDGE=record
+SIGNOFF_FLAGS=--record`), then the release run again. Until then release
+1.0 below is the signed-off release, and the table below is its own.
+
 ## Targets and results
 
 Every figure comes from the release run of commit `1a66240` on a clean
@@ -134,8 +147,11 @@ the rest, and each was seen to fail on a bad input.
 
 ## What is open
 
-No level has an open item: `signoff/pending` is empty, and every level of
-both revisions signs off with `--release`.
+Release 1.0 has no open item. The release 1.1 candidate (`375904f`) has the
+nine rows of `signoff/pending`: each level's `record` check, and each top's
+`levels` check, until a recording run renews `runs/signoff.csv`
+(`runs/area_recovery.rst`). Its slice places 80 cells over the planned
+26,000, held by hold buffers; the specification now plans about 26,100.
 
 Known weaknesses that no check fails on:
 
@@ -157,9 +173,6 @@ Known weaknesses that no check fails on:
   their length. The top's M7 grid over the slices is dense enough for both
   (the specification derives the drop of each), but the top's figure of
   0.45% describes the analysis's feed, not the slice's real spread.
-- The flow reads both releases of the kit's FF SIMPLE_RVT library where the
-  sign-off reads one; hold at FF met at sign-off, and the project's checks
-  read the sign-off's release.
 - The SDC of each mode as signed off sources the sign-off's port-budget
   helper. The hand-off adds each mode's SDC resolved at each corner, which
   loads without it, but its reference register is the one nearest the mean

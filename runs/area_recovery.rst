@@ -139,10 +139,11 @@ times inputs one at a time, as the sign-off does, and the view's minimum
 period came out at 876.4 ps. The ECO script returns base gates to LVT
 where its change needs the slack (``restore_lvt``). In the
 release 1.1 build 3,605 of the slice's gates and 2,002 of the top's became
-RVT: the slice holds 4,469 LVT cells against 6,937 in release 1.0, the top
+RVT: the slice holds 4,469 LVT cells against 6,839 in release 1.0, the top
 1,808 against 4,637, and neither holds SLVT (26 at the top before). The
 first change returned four base gates to LVT. Leakage at TT hardly moved
-(below): the SRAM macros' views carry most of it.
+(below): the SRAM macros' views carry most of it (see "Where the leakage
+sits").
 
 Libraries. The flow read both FF SIMPLE_RVT files of the kit; they hold
 the same library (the same contents, named ``..._250407``), and the flow
@@ -206,6 +207,36 @@ Top own clock, leakage          1.69, 0.527 mW       1.68, 0.521 mW
 IR drop, slice and top          0.56%, 0.45%         0.57%, 0.35%
 ==============================  ===================  ===================
 
+Where the leakage sits
+----------------------
+
+``make leakage-split`` (``scripts/leakage_split.py``) sums the leakage
+column of the sign-off's per-instance power table (``power/instances.tsv``
+of each base level's whole run, TT, workload) by kind of cell, and fails on
+a row or a cell that it cannot read; given a table with an unknown cell it
+stopped with ``FAIL no kind for x (FOO)``. Release 1.0's figures come from
+the tables of its release run's build, release 1.1's from the recording
+run (below), whose power figures equal those of the run of ``375904f``.
+
+==============================  ===================  ===================
+Leakage at TT                   Release 1.0          Release 1.1
+==============================  ===================  ===================
+Slice: SRAM macros (7)          902.30 uW            902.30 uW
+Slice: LVT standard cells       11.47 uW (6,839)     9.64 uW (4,469)
+Slice: RVT standard cells       3.41 uW (23,791)     3.52 uW (21,611)
+Top own: SRAM macros (4)        515.60 uW            515.60 uW
+Top own: LVT standard cells     7.76 uW (4,637)      3.00 uW (1,808)
+Top own: RVT standard cells     2.32 uW (17,247)     2.24 uW (13,387)
+Top own: SLVT standard cells    0.83 uW (26)         none
+==============================  ===================  ===================
+
+The counts in brackets are the level's own cells of that kind, as in the
+class table. The standard cells' leakage
+fell by 12% in the slice (14.88 to 13.16 uW) and by 52% at the top (10.91
+to 5.24 uW), but the SRAM macros' views carry 98.6% of the slice's leakage
+and 99.0% of the top's own, and they did not change, so the totals moved
+by under 1%. The macros' figures are those of their typical-only views.
+
 What failed or was not checked
 ------------------------------
 
@@ -213,8 +244,9 @@ What failed or was not checked
   tops as its consequence (above); no recording run was made.
 - The slice stays 80 cells over its planned 26,000 (hold buffers; the plan
   is corrected to about 26,100).
-- Leakage fell by under 1% at both levels although 5,607 gates became RVT;
-  no analysis of where the leakage sits was made.
+- Leakage fell by under 1% at both levels although 5,607 gates became RVT,
+  since the SRAM macros' typical views carry 98.6% and 99.0% of it (above);
+  how far the macros' real leakage differs from those views is not known.
 - The trials ran on working copies and are not repeatable from a commit;
   the run-to-run spread of the cell counts (up to 500 cells in the slice)
   was seen but not measured over several draws.

@@ -285,3 +285,14 @@ stage-slack:
 	    done; \
 	done; \
 	if [ $$status = 0 ]; then echo "CHECK PASS"; else echo "CHECK FAIL"; exit 1; fi
+
+# Leakage of the base levels by kind of cell (SRAM macros, standard cells by
+# threshold voltage, taps and fill), read from each level's last whole
+# sign-off run. An analysis, not a check: it fails only where a table is
+# missing or holds a row or cell it cannot read.
+.PHONY: leakage-split
+leakage-split:
+	@status=0; for level in gtpu_slice gtpu_encap; do \
+	    echo "== $$level (build/signoff/$$level/power/instances.tsv)"; \
+	    python3 scripts/leakage_split.py build/signoff/$$level/power/instances.tsv || status=1; \
+	done; exit $$status

@@ -44,7 +44,7 @@ each corner (``LEVEL.MODE.CORNER.sdc``, below), in which every port delay
 names its reference register's clock pin; these load with the netlist
 alone. The register is the one nearest the mean in the hand-off's own
 timing session, over the hand-off SPEF, and the sign-off's session, over
-its own extraction, may pick another one near the mean. In the release
+its own extraction, may pick another one near the mean. In the release 1.0
 build of the base, timed in the hand-off's session, the two ``clk``
 registers of the top arrive at most 2.4 ps apart (SS 2.3, TT 2.2, FF 2.4
 ps, late arrivals), those of ``pclk`` at most 0.5 ps and those of the slice
@@ -80,17 +80,20 @@ Clock insertion
 ---------------
 
 The figures are the mean clock arrival at the registers in the sign-off of
-release 1.0 (base levels), from the clock pin, with extracted wires and no
+release 1.1 (base levels), from the clock pin, with extracted wires and no
 derate. A slice's figure counts from its own clock pin; ``eco2``'s slice
-reads 1 to 2 ps more, and a revision's top is the base top's layout.
+reads under 1 ps more, and a revision's top is the base top's layout.
 
 ==============================  =========  =========  =========
 Clock pin                       SS         TT         FF
 ==============================  =========  =========  =========
-``clk`` of ``gtpu_encap``       557 ps     423 ps     347 ps
-``pclk`` of ``gtpu_encap``      182 ps     134 ps     106 ps
-``clk`` of ``gtpu_slice``       292 ps     215 ps     171 ps
+``clk`` of ``gtpu_encap``       533 ps     399 ps     324 ps
+``pclk`` of ``gtpu_encap``      178 ps     132 ps     106 ps
+``clk`` of ``gtpu_slice``       302 ps     221 ps     176 ps
 ==============================  =========  =========  =========
+
+Release 1.0 read 557, 423 and 347 ps for the top's ``clk``, and 292, 215
+and 171 ps for the slice's.
 
 Inside the top the slices' clock pins are held about 20 ps later than the
 tree alone would put them, so that the slices' registers trail the top's
@@ -101,11 +104,11 @@ ports, and this gives them part of the egress data's.
 Hand-off views
 --------------
 
-In release 1.0 the views of every level come from a layout that the
-release run judged: the base slice, the base top and ``eco2``'s slice sign
-off with ``--release``, and ``eco2``'s top, which is the base top's layout
-with ``eco2``'s slice in each slice instance, is described in the
-README's release section.
+In release 1.1, as in release 1.0, the views of every level come from a
+layout that the release run judged: the base slice, the base top and
+``eco2``'s slice sign off with ``--release``, and ``eco2``'s top, which is
+the base top's layout with ``eco2``'s slice in each slice instance, also
+signs off with ``--release`` (README, release section).
 
 The threshold swap after routing (``flow/encap/vt_swap.tcl``, listed in
 ``build/gtpu_encap/reports/6_vt_swaps.rpt``) puts SLVT buffers on the

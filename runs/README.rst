@@ -350,3 +350,21 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - 0 beyond stock rules
      - 4,676 slice, 2,274 top own
+   * - `area_recovery <area_recovery.rst>`_
+     - all six levels
+     - recording run: the six whole sign-offs of 865b807 with ``--record`` on the build of the 375904f run; runs/signoff.csv renewed (6c9e51c), every figure equal to its report's
+     - +6.4, +20.3, +7.0, +20.5, +6.0, +20.5
+     - 0
+     - +10.8, +9.6, +10.8, +9.4, +10.8, +9.4 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 4,676 slice, 2,274 top own
+   * - `area_recovery <area_recovery.rst>`_
+     - all six levels
+     - release 1.1 (6c9e51c), clean checkout, all 41 steps: all six levels SIGNOFF PASS with ``--release``; figures equal to the 375904f run's
+     - +6.4, +20.3, +7.0, +20.5, +6.0, +20.5
+     - 0
+     - +10.8, +9.6, +10.8, +9.4, +10.8, +9.4 (FF)
+     - routed
+     - 0 beyond stock rules
+     - 4,676 slice, 2,274 top own

@@ -6,9 +6,10 @@ the top's own, against the planned 26,000 and 16,000, so the whole design
 held 144,430 placed cells against about 120,000. This record gives the
 cells of each level by class before and after, the cause and the fix of
 each class that carried waste, the slack and power before and after, and
-what failed or was not checked. The "after" figures come from one run of
-``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of the release
-commit ``375904f`` (below); the "before" figures from the build of the
+what failed or was not checked. The "after" figures come from the release
+run, one ``make signoff SIGNOFF_FLAGS=--record`` on a clean checkout of the
+release commit ``6c9e51c`` (below), which repeated those of the first run of
+the candidate ``375904f`` exactly; the "before" figures from the build of the
 release 1.0 run of ``1a66240`` (``runs/release_1_0.rst``), counted with the
 same script.
 
@@ -149,8 +150,8 @@ Libraries. The flow read both FF SIMPLE_RVT files of the kit; they hold
 the same library (the same contents, named ``..._250407``), and the flow
 now reads the one that the sign-off reads (211120) in every session.
 
-Release 1.1 run
----------------
+First run of the candidate
+--------------------------
 
 ``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of
 ``375904f`` with an empty build folder, from 12:13 UTC on 2026-12-23, with
@@ -177,18 +178,88 @@ Level                   Verdict
 still held release 1.0's: the slice's cell area is 4,676 um2 against
 4,915.6, the top's own 2,273.9 against 2,722.9. A level with no pending row
 ran only ``--release``, which compares and cannot renew the figures, so the
-release 1.1 commit needed a recording run first; that run was not made.
+release 1.1 commit needed a recording run first.
 ``levels`` at each top fails only because its slice's report reads FAIL.
-The nine items are in ``signoff/pending``; ``make signoff
-SIGNOFF_JUDGE=record SIGNOFF_FLAGS=--record`` (``signoff.mk``) now renews
-the figures, after which the rows go and the release run is repeated.
-Release 1.0 (``1a66240``) stays the signed-off release.
+The nine items went into ``signoff/pending`` (``865b807``), and
+``signoff.mk`` got a recording mode, ``make signoff SIGNOFF_JUDGE=record
+SIGNOFF_FLAGS=--record``, which runs every level's whole sign-off with
+``--record`` and no ``--release``.
+
+Recording run
+-------------
+
+The six whole sign-offs with ``--record`` (``make signoff-whole
+SIGNOFF_FLAGS=--record`` for each level's configuration, two at a time on
+seven cores, the revision tops after their slices) ran from 15:19 to 16:56
+UTC on 2026-12-23 in a checkout of ``865b807``, on the build of the run
+above, whose design files are those of ``865b807``; nothing was rebuilt. Each
+run wrote its level's figures to ``runs/signoff.csv`` and ended with
+``record`` failing only as the pending list asks (``nothing fails under the
+pending row gtpu_slice:record: remove the row``), and each top's ``levels``
+open on its pending row; every other check passed, as in the run above.
+Every one of the 99 figures written equals the figure of its level's
+``report.json``, and equals the run of ``375904f``. The renewed
+``runs/signoff.csv`` and an empty ``signoff/pending`` are commit
+``6c9e51c``, the release commit.
+
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--record`` ran on a clean checkout of
+``6c9e51c`` with an empty build folder, from 16:58 to 18:54 UTC on
+2026-12-23, with the same tool versions and sign-off 1.6d. With no pending
+row, every level ran its whole sign-off with ``--release``. All 41 steps
+passed (``release run of 6c9e51c``, then one ``PASS`` line a step):
+
+======================  ============================================
+Level                   Verdict
+======================  ============================================
+``gtpu_slice``          SIGNOFF PASS with ``--release``, 28 passed
+``gtpu_slice_eco1``     SIGNOFF PASS with ``--release``, 29 passed
+``gtpu_slice_eco2``     SIGNOFF PASS with ``--release``, 29 passed
+``gtpu_encap``          SIGNOFF PASS with ``--release``, 29 passed
+``gtpu_encap_eco1``     SIGNOFF PASS with ``--release``, 29 passed
+``gtpu_encap_eco2``     SIGNOFF PASS with ``--release``, 29 passed
+======================  ============================================
+
+Not applicable, as in release 1.0: ``lock`` (no lock folder beside a clean
+checkout outside the project folder; ``signoff lock`` in the project folder
+passes), ``frozen`` at the base slice and at the tops (nothing frozen there),
+``antenna`` (the kit has no antenna rules), ``rebuilt``, ``faults``, and
+``levels`` at the slices. Every figure of each level's ``report.json``
+equals that of the recording run, apart from the simulator's run time, and
+the project checks' figures (clock spread, flat timing, ECO cells, cell
+classes) equal those of the run of ``375904f``. Both ECOs again added 138
+and 2 cells and moved none, were proved equivalent to their changed RTL and
+passed their benches. Flat timing: setup at SS +20.6 ps and hold at FF
++8.7 ps for the base (``eco1`` +20.8 and +8.3, ``eco2`` +20.8 and +8.3).
+The README's picture was drawn from this build (``make readme-picture``).
+
+Excerpts of two sign-off logs of this run (``build/signoff_release/gtpu_encap.release.log`` and ``gtpu_slice_eco1.release.log``; a few of the check lines and the verdict)::
+
+    PASS  lvs          7 of 7 items passed, 820 s
+    PASS  electrical   13 of 13 items passed, 1051 s
+    PASS  slack        36 of 36 items passed, 1051 s
+    PASS  clocks       16 of 16 items passed, 1496 s
+    PASS  ir           2 of 2 items passed, 1900 s
+    PASS  routing      6 of 6 items passed, 2159 s
+    PASS  drc          3 of 3 items passed, 2577 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS gtpu_encap: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+    PASS  frozen       6 of 6 items passed, 136 s
+    PASS  slack        36 of 36 items passed, 153 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS gtpu_slice_eco1: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
 
 Slack and power (sign-off figures; power at TT on the workload, an
 estimate since the SRAM views are typical only):
 
 ==============================  ===================  ===================
-Figure                          Release 1.0          Release 1.1 run
+Figure                          Release 1.0          Release 1.1
 ==============================  ===================  ===================
 Slice setup at SS               +10.7 ps             +6.4 ps
 Slice hold at FF                +16.0 ps             +10.8 ps
@@ -240,8 +311,9 @@ by under 1%. The macros' figures are those of their typical-only views.
 What failed or was not checked
 ------------------------------
 
-- The sign-off's record check at all six levels, and levels at the three
-  tops as its consequence (above); no recording run was made.
+- In the first run of the candidate, the sign-off's record check at all
+  six levels, and levels at the three tops as its consequence (above); the
+  recording run and the release run closed both.
 - The slice stays 80 cells over its planned 26,000 (hold buffers; the plan
   is corrected to about 26,100).
 - Leakage fell by under 1% at both levels although 5,607 gates became RVT,

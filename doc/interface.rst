@@ -158,6 +158,7 @@ Byte     Content
 =======  =====================================================================
 0..T-1   outer header, with every field of the next table's list zero, except
          the two partial sums
+T..59    ignored
 60       ``T``
 61       bit 0: IP version, 0 for IPv4 and 1 for IPv6; bit 1: compute the
          IPv4 UDP checksum (spare, an ECO provision); bits 7:2 zero
@@ -203,7 +204,8 @@ Bits       Field       Meaning
 
 The chain bytes are sent as they are, except the container's QFI/RQI octet
 at byte ``4*CONTAINER+2``, which the chain holds as zero and SUM leaves out.
-The last extension header's next-type octet is zero.
+The last extension header's next-type octet is zero. Chain bytes from ``C``
+on, and CONTAINER while PRESENT is 0, are ignored.
 
 Fields written by the engine
 ----------------------------
@@ -254,8 +256,10 @@ Registers are 32 bits wide and take whole-word accesses. A write whose
 ``apb_pstrb`` is not 0xF, and any access to an address not listed, ends with
 ``apb_pslverr`` and changes nothing. Bits not listed read 0 and ignore
 writes. A write to a read-only register is ignored, and a read of a
-write-only register gives 0, both without an error. Every register lives in the ``clk`` domain, so every access crosses
-to ``clk`` and back and takes a few ``pclk`` cycles.
+write-only register gives 0, both without an error. Every register lives in
+the ``clk`` domain, so every access crosses to ``clk`` and back. At the rated
+clocks the access phase lasts at most seven ``pclk`` cycles, and at most
+eleven for the first access after ``presetn``.
 
 ==============================  ==========  ======  ===================================================
 Address                         Name        Access  Fields
@@ -312,20 +316,28 @@ in turn. With bit 1 set it reads the template or chain into the staging
 register (a chain into words 0 to 3, leaving the others). The MEM_CMD write
 ends after the memory access.
 Bits 15:14 of the index are ignored for a template. A value with both or
-neither of bits 0 and 1 set does nothing. MEM_CMD reads back the last value
-written.
+neither of bits 0 and 1 set does nothing. MEM_CMD reads back bits 15:8 and
+2:0 of the last value written.
 
 Counters
 ~~~~~~~~
 
-Each slice has four counters, all cleared by ``rst_n`` and wrapping at their
-width: packets sent (48 bits), bytes sent (64 bits, ``H+P`` a packet),
-packets dropped and packets with a length error (32 bits each). A packet
-and its bytes are counted when its last beat is sent, and a length error
-when the slice has taken the whole payload, so a snapshot may hold the one
-without the other. A dropped
-packet counts no length error. Registers read the snapshot, which a write
-to SNAPSHOT takes of all 16 counters in the same cycle.
+Each slice has four counters, wrapping at their width: packets sent (48
+bits), bytes sent (64 bits, ``H+P`` a packet), packets dropped and packets
+with a length error (32 bits each). ``rst_n`` clears the counters and their
+snapshots. Registers read the snapshot, which a write to SNAPSHOT takes of
+all 16 counters in the same cycle.
+
+A packet and its bytes are counted when its last beat is sent. A length
+error is counted after the slice has taken the whole payload, and at the
+latest 66 ``clk`` cycles after it has both taken the whole payload and sent
+the packet's last beat, so a snapshot may hold the one without the other. A
+dropped packet counts no length error.
+
+A drop is counted after its descriptor is taken, possibly before its payload
+arrives. It is counted at the latest 67 ``clk`` cycles after the last of
+these: its descriptor is taken, the slice has taken the whole packet ahead
+of it, and every packet ahead of it has been sent or counted as a drop.
 
 Drain
 ~~~~~
@@ -353,6 +365,8 @@ Distinct entries on one bank                       Served one a cycle, round rob
                                                    the APB table port
 A SNAPSHOT write and a counter increment           The snapshot takes the count before the increment, and the
                                                    increment is kept
+A descriptor framing error and a write of 1 to     The bit ends set or clear, depending on the cycle; the order
+its ERROR bit                                      is free
 Two APB accesses                                   APB takes one at a time, in order
 =================================================  ===========================================================
 
@@ -372,9 +386,11 @@ Hold each low for at least four cycles of its clock, and of ``clk`` for
 ``rst_n`` alone
 ~~~~~~~~~~~~~~~
 
-* Clears the slices, the lookup path, the counters, CTRL, ERROR and the
-  table access registers. Templates, chains and the held APB read data keep
-  their contents.
+* Clears the slices, the lookup path, the counters and their snapshots,
+  CTRL, ERROR, the table access registers, MEM_CMD and DRAIN. MEM_CMD then
+  reads 0 and DRAIN reads 1. Templates, chains and the held APB read data
+  keep their contents. The staging registers hold no defined value after the
+  reset, so software stages a whole image before its next MEM_CMD write.
 * An egress packet under way ends without its end beat: ``outN_valid`` is 0
   after the fifth rising edge of ``clk`` that follows the fall of ``rst_n``,
   whatever ``outN_ready`` does.
@@ -384,9 +400,11 @@ Hold each low for at least four cycles of its clock, and of ``clk`` for
   software has set ENABLE.
 * After the reset the engine writes zero to every session entry, 2,048
   cycles on the four banks at once, then sets STATUS.READY. Until then
-  every APB access ends with ``apb_pslverr`` and changes nothing, and one
-  that was waiting for ``clk`` when ``rst_n`` fell ends so too. A STATUS
+  every APB access ends with ``apb_pslverr`` and changes nothing. A STATUS
   read therefore gives READY = 1 or an error.
+* An access under way when ``rst_n`` falls ends as usual or with
+  ``apb_pslverr``, and is done whole or not at all. The error does not show
+  which.
 * ``rst_n`` is shared with the packet buffer's engine-side ports and the MACs'
   framing. After the reset the packet buffer may finish the packet it was
   sending; the slice drops packet beats until one with ``start``. From then
@@ -416,5 +434,6 @@ ignores them. Two changes are planned:
   is set, the octet ``PPI<<5`` and three zero octets follow the QFI/RQI
   octet, the rest of the chain moves 4 bytes later, and ``C`` grows by 4 in
   every length. The UDP checksum gains the term ``0x0100 + 0x8000 + PPI<<5``.
+  PPP is supported only with a four-byte container (length octet 1).
 * With template byte 61 bit 1 set, an IPv4 packet's UDP checksum is
   computed as for IPv6, from the same ten terms.

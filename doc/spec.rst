@@ -109,8 +109,9 @@ Unit               Job
 ``u_regs``         every register on ``clk``
 ``u_counters``     packet, byte, drop and length-error counters per slice,
                    with snapshots
-``u_reset``        synchronizers for both resets, and the ``clk`` reset
-                   pipelined to each slice
+``u_reset``        a two-flop synchronizer of ``rst_n`` for each slice, one
+                   for the top's units with a register stage for each unit,
+                   and one of ``presetn`` for the APB slave
 =================  ==========================================================
 
 Lookup latency

@@ -368,3 +368,12 @@ at the slow corner with 5% derates and 27 ps of setup uncertainty.
      - routed
      - 0 beyond stock rules
      - 4,676 slice, 2,274 top own
+   * - `interface_review <interface_review.rst>`_
+     - ``gtpu_encap`` (RTL)
+     - RTL simulation with a one-off monitor, no layout: the interface's new bounds (APB access phase, drop and length-error counts) are met in every run, and only documents changed
+     - not timed
+     - not timed
+     - not timed
+     - not placed
+     - not routed
+     - not built

@@ -231,3 +231,7 @@ Known weaknesses that no check fails on:
   another (at most 2.4 ps apart in release 1.0's base top; integration
   notes, "Clocks and timing budgets").
 - No spare cells are placed; the late changes' gates go into free sites.
+- The interface's bounds on the APB access phase and on when a drop or a
+  length error is counted are derived from the RTL. A one-off simulation
+  monitor saw them met with a wide margin (`runs/interface_review.rst`),
+  and the bench does not check them.

@@ -87,7 +87,7 @@ MEM_CMD read waits for at most three cycles of datapath reads (three
 template slots, and a slot is released no earlier than five cycles after its
 allocation) and takes 15. On the ``pclk`` side, with the setup phase ending
 at edge 1, the request rises at edge 2. An acknowledge that rises within
-20 ns is caught at edge 4, or at edge 5 after metastability, seen at edge 6,
+20 ns of the request is caught at edge 4, or at edge 5 after metastability, seen at edge 6,
 turned into ``apb_pready`` at edge 7 and taken at edge 8. The access phase
 is therefore at most seven cycles. Back to back, the acknowledge falls within
 five ``clk`` cycles of the request's fall, well before the next setup phase
@@ -144,8 +144,9 @@ wide margin here and rest on the derivation.
 What was not checked
 --------------------
 
-- The testbench checks none of the new bounds. Its README is a locked file
-  and stays as it is, so it still names only the length error's cycle among
+- The testbench checks none of the new bounds. Its README is one of the
+  testbench files that ``signoff lock`` holds equal to their locked copies,
+  so it stays as it is. It still names only the length error's cycle among
   what it does not check, and still says that the interface gives no access
   latency where it explains mutant top 109. That mutant only shortens a
   MEM_CMD read, so it survives the new upper bound as well.

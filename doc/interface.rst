@@ -379,7 +379,10 @@ Resets
 ------
 
 ``rst_n`` and ``presetn`` are asynchronous at the pins and are synchronized
-inside, so the engine acts on them two or three cycles of their clock late.
+inside, so the slices and the APB slave act on them two or three cycles of
+their clock late, and the other units of the top (the lookup path, the
+register block, the counters and the ``clk`` side of the APB crossing) one
+``clk`` cycle later.
 Hold each low for at least four cycles of its clock, and of ``clk`` for
 ``rst_n``.
 

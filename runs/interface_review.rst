@@ -144,16 +144,11 @@ wide margin here and rest on the derivation.
 What was not checked
 --------------------
 
-- The testbench checks none of the new bounds. Its README is one of the
-  testbench files that ``signoff lock`` holds equal to their locked copies,
-  so it stays as it is. It still names only the length error's cycle among
-  what it does not check, and still says that the interface gives no access
-  latency where it explains mutant top 109. That mutant only shortens a
-  MEM_CMD read, so it survives the new upper bound as well.
+- The testbench checks none of the new bounds. Its README, held equal to
+  its locked copy by ``signoff lock``, lists them among what it does not
+  check, and its paragraph on mutant top 109 says that the interface bounds
+  the access phase only from above. That mutant only shortens a MEM_CMD
+  read, so it survives the upper bound.
 - The length-error case with every ``outN_ready`` held low, and the two
   cases against a drop bound from the packet directly ahead, were found by
   reading the RTL and were not simulated here.
-- The page's "two or three cycles of their clock late" for the resets
-  counts the synchronizers only. The top's units see ``rst_n`` one register
-  stage later than the slices, which no stated port behaviour depends on,
-  and that sentence was left as it is.
